@@ -9,6 +9,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Take the SRAM clock pins off the core clock. The tree builder would give
 # them a macro tree of their own, balanced only coarsely against the flops,
 # so they are hung on the register tree once it is built.
@@ -48,7 +52,7 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
     set x [expr {$pad_x + ($east_run < 0 ? -1 : 1) * ($run - abs($north_run))}]
     set y $centre_y
   }
-  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$index]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -66,8 +70,12 @@ global_connect
 
 # Find the nets behind the trunk's clock gates and muxes, which get trees of their own
 set clock_nets [list [$trunk_net getName]]
+set test_clock_pins {}
 foreach iterm [$trunk_net getITerms] {
   set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+    lappend test_clock_pins [iterm_name $iterm]
+  }
   if {[$iterm isInputSignal] && [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_mux2_2}} {
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} {
@@ -141,10 +149,6 @@ proc arrival {pins} {
     set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Collect the register tree's nets
@@ -228,6 +232,20 @@ foreach gate $gates {
     $gate_name [llength $gated_pins] $offset]
 }
 
+# Move each test-mode clock mux's clk input down the tree in the same way,
+# so that the ADC and SPI registers meet the others in the test modes. The
+# offset below the mux is taken through its functional input.
+foreach pin $test_clock_pins {
+  lassign [split $pin /] mux_name clock_input
+  set mux [$block findInst $mux_name]
+  set muxed_pins [lmap iterm [tree_sinks [[$mux findITerm X] getNet]] {iterm_name $iterm}]
+  set functional_input [expr {$clock_input eq "A1" ? "A0" : "A1"}]
+  set offset [expr {[arrival $muxed_pins] - [arrival $mux_name/$functional_input]}]
+  hang_on_tree [$mux findITerm $clock_input] [expr {$flop_mean - $offset}]
+  utl::info FLW 64 [format "Test clock mux %s: %d registers, %.3f ns behind its input" \
+    $mux_name [llength $muxed_pins] $offset]
+}
+
 # Hang each SRAM clock pin about 0.3 ns ahead of the mean flop arrival, to
 # give the read path time
 set sram_lead 0.3
@@ -255,13 +273,16 @@ set_dont_touch [insert_buffer -load_pins $out_clk_pin -buffer_cell sg13g2_dlygat
 # 1.9 ns at the slow corner and 0.9 ns at the fast one. Setup has over 7 ns.
 # The flow's own repairs leave these paths alone, because with two corners
 # loaded their clock latency is wrong, and flow/soft_outputs.tcl times them.
+# The cells are named without the register's brackets and dots, which the
+# parasitics reader of the power analysis took for a net's name.
 set soft_delay_cells 5
 foreach register [get_cells [all_registers -clock clk_div2]] {
   set name [get_full_name $register]
+  set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
   foreach pin {D SCD} {
     for {set index 1} {$index <= $soft_delay_cells} {incr index} {
       set_dont_touch [insert_buffer -load_pins [get_pins $name/$pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name ${name}_${pin}_delay -net_name ${name}_${pin}_delayed]
+        -buffer_name ${plain}_${pin}_delay -net_name ${plain}_${pin}_delayed]
     }
   }
 }

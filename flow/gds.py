@@ -89,14 +89,15 @@ def drawn(number, datatypes=(0, 2, 23, 24)):
     return region
 
 
-def fill(region, number, width, height, row_step, column_step, footprint=None, name=None):
+def fill(region, number, width, height, row_step, column_step, footprint=None, name=None, margin=0.0):
     cell = layout.create_cell(name or f"FILL_{number}_{width}x{height}")
     cell.shapes(layer(number, 22)).insert(pya.DBox(0, 0, width, height).to_itype(layout.dbu))
     box = (footprint or pya.DBox(0, 0, width, height)).to_itype(layout.dbu)
     row = pya.Vector(round(row_step[0] / layout.dbu), round(row_step[1] / layout.dbu))
     column = pya.Vector(round(column_step[0] / layout.dbu), round(column_step[1] / layout.dbu))
     remaining = pya.Region()
-    region.fill(chip, cell.cell_index(), box, row, column, None, remaining, pya.Vector(), None)
+    keep = round(margin / layout.dbu)
+    region.fill(chip, cell.cell_index(), box, row, column, None, remaining, pya.Vector(keep, keep), None)
 
     # Turn the fill cells into plain shapes of the top cell
     shape_box = cell.bbox()
@@ -118,16 +119,33 @@ fill(front_area, 1, 3.4, 3.4, (5.0, 2.5), (0.0, 5.0), pya.DBox(-0.8, 0, 4.2, 3.4
 fill(front_area, 5, 5.0, 1.4, (10.0, 0.0), (5.0, 2.5), pya.DBox(0, -1.0, 5.0, 2.4))
 log("Activ and GatPoly filled")
 
-# Fill Metal1 to Metal5 with large squares, then small ones in what is left.
-# The SRAMs are left alone up to Metal4, which they use inside.
-for number, distance in ((8, 1.5), (10, 1.5), (30, 2.0), (50, 2.0), (67, 2.0)):
+# Fill Metal1 to Metal5 with squares from large to small, each size in what
+# the larger ones left. That part ends one spacing from each square, so that
+# no two merge. Metal2 and Metal3 are filled closer and with a middle size,
+# since the core's wiring leaves them under the kit's global and 800 um window
+# minimums otherwise. The SRAMs are left alone up to Metal4, which they use
+# inside.
+FILL_SPACE_UM = 0.42
+for number, sizes, distance in (
+        (8, (3.5, 1.0), 1.5), (10, (4.0, 2.0, 1.0), 0.8), (30, (4.0, 2.0, 1.0), 0.8),
+        (50, (4.0, 1.0), 2.0), (67, (4.0, 1.0), 2.0)):
     keepout = drawn(number).sized(420).merged() + pad_ring.sized(1000) + pya.Region(chip.begin_shapes_rec(layer(160, 0)))
     if number != 67:
         keepout += macros.sized(1000)
-    area = fill_area - keepout
-    large = 2.0 + distance
-    left = fill(area, number, large, large, (large + distance, 0), (0, large + distance))
-    fill(left, number, 1.0, 1.0, (1.0 + distance, 0), (0, 1.0 + distance))
+    left = fill_area - keepout
+    for size in sizes:
+        left = fill(left, number, size, size, (size + distance, 0), (0, size + distance), margin=distance)
+
+    # Drop the squares that meet across a corner of the keep-out, where two
+    # parts of the fill area touch at a point
+    shapes = chip.shapes(layer(number, 22))
+    squares = pya.Region(shapes)
+    close = squares.space_check(round(FILL_SPACE_UM / layout.dbu)).polygons()
+    if not close.is_empty():
+        kept = squares.not_interacting(close)
+        log(f"layer {number}: {squares.count() - kept.count()} squares dropped for spacing")
+        shapes.clear()
+        shapes.insert(kept)
     log(f"layer {number} filled")
 
 # Fill TopMetal1 and TopMetal2 with the kit's 5 x 10 um pattern

@@ -88,6 +88,8 @@ proc tie_pad_to_ring {name} {
   foreach candidate {TopMetal2 TopMetal1} {
     set bar_low -1
     set bar_high -1
+    set bar_x0 0
+    set bar_x1 $pad_width
     set others {}
     foreach mterm [[$pad getMaster] getMTerms] {
       foreach mpin [$mterm getMPins] {
@@ -100,6 +102,8 @@ proc tie_pad_to_ring {name} {
             if {[$geometry yMax] > $bar_high} {
               set bar_low [$geometry yMin]
               set bar_high [$geometry yMax]
+              set bar_x0 [$geometry xMin]
+              set bar_x1 [$geometry xMax]
             }
           } else {
             lappend others [$geometry yMin]
@@ -122,9 +126,7 @@ proc tie_pad_to_ring {name} {
     utl::error FLW 32 "No layer reaches the supply bar of $name."
   }
 
-  # Draw the strap from the ring into the pad's bar
-  set center [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-  set x0 [expr {$center - $width / 2}]
+  # Find the strap's span from the ring into the pad's bar
   if {$north} {
     set y0 [$ring yMin]
     set y1 [expr {[$pad_box yMax] - $bar_low}]
@@ -132,6 +134,52 @@ proc tie_pad_to_ring {name} {
     set y0 [expr {[$pad_box yMin] + $bar_low}]
     set y1 [$ring yMax]
   }
+
+  # Move the strap off the core's straps on its layer. The TopMetal1 straps
+  # run on into the ring, and a strap over one of the other supply shorts the
+  # two, while one over its own supply stacks two via arrays.
+  set clearance [expr {[$layer getSpacing] + [$block getDbUnitsPerMicron] / 5}]
+  set obstacles {}
+  foreach supply [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach other [$supply getSWires] {
+      foreach box [$other getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getWireShapeType] ne "RING"
+            && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend obstacles [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set step [expr {[$block getDbUnitsPerMicron] / 100}]
+  set center [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set low_limit [expr {[$pad_box xMin] + $bar_x0}]
+  set high_limit [expr {[$pad_box xMin] + $bar_x1}]
+  set x0 {}
+  for {set shift 0} {$shift <= $pad_width / 2 && $x0 eq {}} {incr shift $step} {
+    foreach candidate [list [expr {$center - $width / 2 + $shift}] [expr {$center - $width / 2 - $shift}]] {
+      if {$candidate < $low_limit || $candidate + $width > $high_limit} {
+        continue
+      }
+      set free 1
+      foreach obstacle $obstacles {
+        lassign $obstacle left right
+        if {$candidate < $right + $clearance && $candidate + $width > $left - $clearance} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set x0 $candidate
+        break
+      }
+    }
+  }
+  if {$x0 eq {}} {
+    utl::error FLW 33 "No room for the strap of $name between the core's straps."
+  }
+  set center [expr {$x0 + $width / 2}]
+
+  # Draw the strap
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $layer $x0 $y0 [expr {$x0 + $width}] $y1 STRIPE
 

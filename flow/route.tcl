@@ -53,6 +53,26 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Keep signal wires on TopMetal2 5 um from the wide supply lines, as the
+# kit's TM2.bR asks. The router knows only the minimum spacing, so each line
+# wider than 5 um gets an obstruction that reaches 5 um less that spacing.
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+set wide [expr {5 * $dbu}]
+set halo [expr {$wide - [$topmetal2 getSpacing]}]
+set obstruction_count 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $topmetal2 && min([$box getDX], [$box getDY]) > $wide} {
+        odb::dbObstruction_create $block $topmetal2 [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        incr obstruction_count
+      }
+    }
+  }
+}
+utl::info FLW 75 "$obstruction_count TopMetal2 supply lines kept 5 um from signal wires."
+
 # Route globally. Metal2 and Metal3 are kept loose, since crowding them
 # slows detailed routing most.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -68,11 +88,23 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+# Setup is repaired with a margin of 0.2 ns, because sign-off's extraction
+# of the first full pass read 0.18 ns less than these estimates. Slew is
+# repaired again after hold, whose delay cells drive some long nets into the
+# SRAMs. repair_design skips a net that case analysis holds constant, so the
+# test mode input is freed for it.
+set test_ports [get_ports {scan_en test_mode}]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
@@ -82,6 +114,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::info FLW 74 "Timing repaired after [expr {[clock seconds] - $start}] s."
 
 # Repair antennas on the global routes
