@@ -309,7 +309,10 @@ run east to west and its Metal5 straps are laid along them. A TopMetal2 line
 wider than 5 um must keep 5 um from any line that it runs beside for more than
 50 um (the kit's TM2.bR). This holds for the ring and the straps too, so the
 ring and strap lines on TopMetal2 are kept 5 um apart wherever one of them is
-5 um wide or more.
+5 um wide or more. Signal wires on TopMetal2 are kept 5 um from the supply
+lines by routing obstructions, because the router knows only the minimum
+spacing. The straps from the north and south supply pads to the ring are
+placed between the core's TopMetal1 straps, never over them.
 
 Clock distribution
 ------------------
@@ -332,7 +335,10 @@ its inputs and capture its outputs, with the hold slack on each side.
 
 Clock gates (sg13g2_slgcp_1, in the ``clock_gate`` wrapper) sit on the level-1
 and level-2 delay lines, on the configuration registers and wherever else a
-unit instantiates ``clock_gate``. scan_en opens every gate.
+unit instantiates ``clock_gate``. scan_en opens every gate. Each gate's clock
+input, and the clk input of each test-mode clock mux (ADC, SPI and soft-output
+registers), is taken from the point of the tree that brings its registers to
+the mean flop arrival, so that the skew window holds in the test modes too.
 
 clk_div2 is defined at the ``clock_buf`` that follows the divider flop. It
 drives the out_clk pad and, on its falling edge, the soft-output registers.

@@ -89,7 +89,9 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 # Setup is repaired with a margin of 0.2 ns, because sign-off's extraction
-# of the first full pass read 0.18 ns less than these estimates. Slew is
+# of the first full pass read 0.18 ns less than these estimates, and hold
+# with 0.12 ns, because the extracted hold at two SRAM inputs came out
+# 0.07 ns below the estimate. Slew is
 # repaired again after hold, whose delay cells drive some long nets into the
 # SRAMs. repair_design skips a net that case analysis holds constant, so the
 # test mode input is freed for it.
@@ -99,9 +101,9 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 30
 set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 30
 set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis $test_ports
 repair_design -slew_margin 20 -cap_margin 20
