@@ -152,8 +152,12 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
 } else {
   # Pass the routed database on as it was read, with the router's patches
   # that extraction dropped from this session
-  file copy -force [file join $build_dir 5_route.odb] [file join $build_dir 5_eco.odb]
-  file copy -force [file join $build_dir 5_route.png] [file join $build_dir 5_eco.png]
+  # Date the copies now, since make compares them with the stage's stamp
+  foreach suffix {odb png} {
+    set copy [file join $build_dir 5_eco.$suffix]
+    file copy -force [file join $build_dir 5_route.$suffix] $copy
+    file mtime $copy [clock seconds]
+  }
 }
 
 # Report
