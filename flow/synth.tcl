@@ -4,7 +4,6 @@ yosys -import
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set period_ps [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : 7500}]
 file mkdir $out
 
@@ -24,8 +23,10 @@ foreach sram $srams {
   lappend area_libs -liberty $sram
 }
 
-# Read the RTL
-read_slang --top $top -D SYNTHESIS --threads $threads {*}$::env(SYNTH_FILES)
+# Read the RTL on one thread. Parsing on several threads gave a different
+# netlist on each run (56,044 and 56,068 cells from the same inputs), and on
+# one thread two runs gave the same netlist.
+read_slang --top $top -D SYNTHESIS --threads 1 {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
 # Mark the cells that the RTL instantiates by hand, so that no later step maps, sizes or removes them
