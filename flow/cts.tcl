@@ -160,7 +160,8 @@ foreach net [$block getNets] {
   }
 }
 
-# List the sinks below a net, through the tree's buffers
+# List the sinks below a net, through the tree's buffers and the buffers that
+# split nets over the fanout limit
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -168,7 +169,7 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[string match clkbuf* [$inst getName]] || [string match *_split* [$inst getName]]} {
       lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
     } else {
       lappend sinks $iterm

@@ -101,7 +101,15 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   set_case_analysis 0 [get_ports test_mode]
 
-  # Legalize only the new and resized cells
+  # Legalize only the new and resized cells. A resized cell keeps its lock,
+  # and would overlap its neighbours, so it is freed first.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   global_connect
   detailed_placement
   foreach inst [$block getInsts] {

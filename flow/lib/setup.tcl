@@ -70,11 +70,16 @@ proc read_views {} {
   }
 }
 
-# Read the constraints with the kit's parasitics
+# Read the constraints with the kit's parasitics. Every stage repairs slew to
+# 1.0 ns, far under the Liberty limits, because weak cells on long wires (an
+# a221oi_1 at 2.06 ns, buf_1 fanout buffers at 1.24 ns) read 0.5 ns less setup
+# after extraction than on the global routes.
+set max_slew 1.0
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  set_max_transition $::max_slew [current_design]
 }
 
 # Open the database of an earlier stage
