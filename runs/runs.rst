@@ -13,4 +13,6 @@ Run  Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC       
 r01  d4ede61  synthesis            n/a     n/a     n/a      n/a       n/a           0.80 mm2   r01_synthesis.rst
 r02  d4ede61  placement            -0.23   -0.66   not run  n/a       n/a           1.00 mm2   r02_placement.rst
 r03  80a7191  GDS, whole sign-off  -0.177  -1.016  +0.014   0         84504         1.08 mm2   r03_first_full_pass.rst
+r04  73edb66  GDS, whole sign-off  +0.113  0       +0.022   0         0             1.08 mm2   r04_grid_fill_margins.rst
+r05  33a65a1  ECO (finish failed)  -0.33   -1.38   +0.03    0         not run       n/a        r05_clean_rebuild_eco.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
