@@ -109,7 +109,7 @@ names the test or run that shows it holds.
      - minor
      - The clear by spi_cs_n is gated off in test mode.
      - Scan shift simulation through every chain (``make check-scan``),
-       which passes on the final netlist of run r03.
+       which passes on the final netlist of run r06.
    * - m4
      - Frame 0 would send values from zeroed history without out_sos.
      - minor
@@ -146,7 +146,7 @@ names the test or run that shows it holds.
      - serious
      - A clock mux puts the soft-output registers on clk in test mode.
      - Scan shift simulation through every chain (``make check-scan``),
-       which passes on the final netlist of run r03.
+       which passes on the final netlist of run r06.
    * - S3
      - At each restart the start waited for the write pointer and then for a
        clock on which out_clk falls. A pointer that resolves one clock late

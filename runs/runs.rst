@@ -15,4 +15,9 @@ r02  d4ede61  placement            -0.23   -0.66   not run  n/a       n/a       
 r03  80a7191  GDS, whole sign-off  -0.177  -1.016  +0.014   0         84504         1.08 mm2   r03_first_full_pass.rst
 r04  73edb66  GDS, whole sign-off  +0.113  0       +0.022   0         0             1.08 mm2   r04_grid_fill_margins.rst
 r05  33a65a1  ECO (finish failed)  -0.33   -1.38   +0.03    0         not run       n/a        r05_clean_rebuild_eco.rst
+r06  a6cd0d5  GDS, SIGNOFF PASS    +0.586  0       +0.036   0         0             1.09 mm2   r06_clean_rebuild.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
+
+signoff.csv holds the figures of the r06 sign-off run, written by
+``signoff run signoff/gaura_wpmr.toml --record``. Later runs are held to
+within 2% of them.

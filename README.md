@@ -13,37 +13,46 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r03: SRAM rows along the north and
+The picture is the finished layout of run r06: SRAM rows along the north and
 south core edges with their pins facing the logic, OUTBUF upright at the east
 end, the ADC pads on the west and the soft outputs on the east.
 
 ## Status
 
-The design is **not signed off**. One full pass from RTL to a filled GDS with
-seal ring has been made and the whole sign-off run has been taken on it (run
-r03, layout made with the flow scripts of commit 80a7191 before the two fixes
-that record names). Its misses are the next work and stand in signoff/pending.
+The layout of run r06 is signed off. `make signoff THREADS=8` rebuilt it
+from a clean checkout of commit a6cd0d5, and the whole sign-off run on it in
+this working tree, with the locked limits compared and `--record`, ended in
+SIGNOFF PASS (29 checks passed, none open). The project's own checks passed
+on the same layout. In the clean clone itself the run ended in SIGNOFF OPEN,
+only because signoff/pending still listed the missing record, which that run
+then wrote. A layout built in another folder is not yet certain to pass (see
+the weaknesses below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r03 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.7 clocks, spread 0 | bench workload, r03 |
-| Size | about 31,000 cells | 56,007 cells at synthesis (limit 62,000) | r03 |
+| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r06 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.7 clocks, spread 0 | bench workload, r06 |
+| Size | about 31,000 cells | 56,037 cells from Yosys; sign-off counts 55,962 without buffers and ties (62,000 planned, bar 93,000) | r06 |
 | Core utilization at start | 52% | 51.8% | r02 |
-| Setup, slow corner, every mode | 0 ns | -0.177 ns in func and scan_capture (8 endpoints, dp_rst fan-out); scan_shift met | r03 |
-| Hold, fast corner, every mode | 0 ns | +0.014 ns | r03 |
-| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | met (setup +0.12 ns at the flow's extraction) | r03 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.50 ns (flow's figure) | r03 |
-| Insertion delay from the pad | 3.5 ns | 2.67 to 3.02 ns at the flops (flow's figure) | r03 |
-| Hold buffers | under 8% of cell area | 0.39% (260 cells) | r03 |
-| Static IR drop | 3% per rail | not judged: the power check stopped on the netlist name clash | r03 |
-| DRC, LVS | clean | LVS: one VDD to VSS short. DRC: 84504 markers, 65768 of them minimum area from dropped router patches and 18666 in the fill (signoff/pending) | r03 |
-| Coverage | 90% lines and branches | 98.5% lines, 94.5% branches | r03 |
-| Mutants | 85% / 70% | 27 of 30, 19 of 20 | r03 |
+| Setup, slow corner, every mode | 0 ns | +0.586 ns (func), +0.620 ns (scan_capture), +9.53 ns (scan_shift) | r06 |
+| Hold, every corner and mode | 0 ns | +0.036 ns (fast corner) | r06 |
+| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | met in sign-off's slack check | r06 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.488 ns slow, 0.229 ns fast, in func and scan_capture | r06 |
+| Insertion delay from the pad | 3.5 ns | 2.847 ns slow, 1.276 ns fast | r06 |
+| Hold buffers | under 8% of cell area | 0.67% (448 cells) | r06 |
+| Static IR drop | 3% per rail | 0.26% VDD, 0.28% VSS (at 80.9 mW) | r06 |
+| Power | none given | 94.2 mW, estimate (workload, typical corner, activity without cell delays) | r06 |
+| Current density | technology LEF limits | worst 93.9% of the limit (VSS on Metal2); TopMetal2 spacing 0 errors | r06 |
+| DRC, LVS | clean | DRC 0 markers (863 rules and density; 860 Pad.fR markers where bond pads meet the kit's pad cells are not counted); LVS 25 of 25 items pass | r06 |
+| Coverage | 90% lines and branches | 98.5% lines, 94.8% branches | r06 |
+| Mutants | 85% / 70% | 90% (27 of 30), 95% (19 of 20); survivors listed below | r06 |
 
-The clock figures marked "flow's figure" are OpenROAD's reports inside the
-flow, not the project's clock script on sign-off parasitics, which has not
-run on this layout yet.
+Run r06 is `make signoff THREADS=8` in a fresh clone of commit a6cd0d5, and a
+second whole sign-off run with `--record` on the same layout in this working
+tree, where the locked limits are compared too. runs/signoff.csv holds the
+figures that this run wrote. The clock, current and
+TopMetal2 figures are the project's own scripts on sign-off's parasitics and
+currents. runs/runs.rst lists every run.
 
 ## RTL freeze
 
@@ -53,7 +62,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Item | Value |
 |---|---|
 | TAPS | 8 |
-| Synthesized cells | 56,007 without ABC buffers |
+| Synthesized cells | 56,037 without ABC buffers (r06; 56,007 to 56,068 in other builds, see below) |
 | Synthesized area | 2.42 mm2 with pads and macros; about 0.80 mm2 of standard cells |
 | Core | 2525.76 x 1145.34 um, 2.893 mm2 |
 | Die | 3306 x 2000 um, 6.612 mm2 |
@@ -71,45 +80,64 @@ Closed:
 - Bit-exact Python model, coefficient generator and test vectors, with the
   model's own tests (`make model-test`, `make check-vectors`).
 - RTL of all units at full size, with unit testbenches (`make unit`).
-- Chip testbench: ten runs, all passing on the RTL; coverage and mutants pass.
+- Chip testbench: ten runs, all passing on the RTL and in gate-level
+  simulation; coverage and mutants pass.
 - Constraints for the modes func, scan_shift and scan_capture.
-- Flow from synthesis to a filled GDS with seal ring; scan chains stitched by
-  placement (three chains of 2,343 flops).
-- The project's own checks: scan shift through every chain (passes on the
-  placed netlist), four-state simulation (passes), clock reports with the SRAM
-  clock-arrival and hold table, TopMetal2 spacing and current density. Each
-  was seen to fail on a bad input (`make check-trials`).
+- Flow from synthesis to a filled GDS with seal ring, rebuilt from a clean
+  checkout by `make signoff` (run r06); scan chains stitched by placement
+  (three chains of 2,343 flops).
+- In r06 every check of the sign-off command that judges the design passes:
+  slack, electrical, routing, parasitics, LVS, power, IR drop, DRC and
+  the netlist, bench, coverage and mutant checks.
+- The project's own checks: scan shift through every chain and the
+  four-state simulation pass on r06. Each own check was seen to fail on a bad
+  input (`make check-trials`).
 
 Open (signoff/pending lists each with its figure):
-- Setup -0.177 ns on 8 endpoints behind dp_rst.
-- Slew at the TRAIN macro's inputs (1.03 ns against 0.595 ns).
-- Router markers: dropped patches (Min_Area) and 12 spacing markers; fixed in
-  the ECO script, not yet rebuilt.
-- One VDD to VSS short on TopMetal1 near the north core ring, from the power
-  grid stage.
-- In the whole run the netlist checks stopped because a cell and a net shared
-  a name. The finish stage now renames such cells (no change of geometry), and
-  the checks were run again on that layout.
-- DRC: 84504 markers. Most are minimum-area markers from the dropped router
-  patches and spacing and width markers of the project's own fill; the rest
-  are at the grid's top vias (TV2.a, TV2.b), one TM1.b and two TM2.bR.
-- The project's clock check misses skew in scan_capture (0.693 ns at the slow
-  corner: the SPI and ADC flops, on clk through the test-mode muxes, arrive
-  early). It ran with parasitics estimated from placement.
-- The netlist checks on the renamed layout: structure, crossings, rtl, equiv
-  and gate-level simulation pass; parasitics miss on 96 nets left open where
-  patches were dropped.
+- Nothing of the sign-off command or the project's own checks on the r06
+  layout. signoff/pending has no rows.
+- The weaknesses below, of which the SRAM pin slew in other builds is the
+  one that can stop a rebuild from passing.
 
 Weaknesses found and not yet answered:
-- Three mutants survive (a holding register loaded once too often, an OUTBUF
-  address bit, a clock gate's test pin); the first two change nothing at the
-  ports, and the third acts only while scan_en is high.
+- Synthesis repeats exactly only in the same checkout folder. Parsing on one
+  thread made two runs in one folder give the same netlist, but a clone in
+  another folder gave 56,037 cells against 56,015; the first difference is in
+  Yosys's memory mapping, and its cause is not found. Each layout built from
+  a fresh clone therefore differs a little.
+- Two other builds of the same commit, in other folders, each missed an
+  SRAM pin limit that r06 meets. This working tree (56,015 cells) gave
+  0.649 ns against 0.595 ns at TRAIN's A_DIN[3] and 66.6 fF against 64 fF at
+  HIST's A_DOUT[1]. A third clone (56,002 cells) gave 0.628 ns at TRAIN's
+  A_DIN[6], whose hold delay cell (sg13g2_dlygate4sd3_1) stands north of
+  TRAIN while the pin is on its south edge, so its 68 fF wire runs round the
+  macro. The flow's own extraction after the ECO reads the same 0.628 ns, but
+  the ECO repairs once, on global-route estimates, and passes the layout on
+  with such a pin still over its Liberty limit. A second repair round on the
+  extracted wires, or delay cells held to the SRAM's pin edge, is the fix
+  still to be made and proved.
+- The ECO stage triggers on the flow's own 1.0 ns slew limit and then reroutes
+  every signal net, which took about 25 minutes in r06 and once stalled at 6
+  router markers (r05 record and r04).
+- Four mutants of the sign-off draw survive (run r06 and CI). Three of them
+  change nothing at the ports, by the reasoning below, and no bench run can
+  catch them. The fourth acts only while scan_en is high, which the bench
+  never drives.
+
+  | Mutant | Change | Why no run catches it |
+  |---|---|---|
+  | 5 | pending_hi of level 3 also loads on odd samples | the pair is pushed on the odd sample from the value held before it, and the next even sample loads the register again |
+  | 15 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is read back at the address written one clock earlier, so the address bit never shows |
+  | 22 | scan_en stuck at 0 at the level 2 line gate | it acts only in scan shift; the bench holds scan_en at 0 as the inserted-port table says |
+  | 108 | read_slot of level 4 set to 4 instead of 0 by dp_rst | each dp_rst is followed by the sweep, so the first job reads zeros from any slot, and job_end reloads read_slot |
+
 - The kit's TM2.bR deck misses two wide TopMetal2 lines side by side; the
   project's own spacing check covers the rule.
 - The specification's 3.5 ns insertion target is judged on the clk tree; the
   soft-output registers behind the divider see clk_div2 about 2 ns later.
 - DP_RESET and CAP_RESET cannot be shorter than an SPI write (about 2.4 us),
   so the bench tests them at that length, above the specification's minimum.
+- The stricter antenna deck of the kit was not run.
 
 ## Using the repository
 
@@ -129,7 +157,8 @@ floorplan check.
 
 `make signoff` rebuilds everything from synthesis to the GDS, runs the scan
 and four-state checks, the whole sign-off run, and then the clock and layout
-checks on its parasitics and currents. It takes about two hours on 8 threads.
+checks on its parasitics and currents. In r06 it took four hours on 8 threads,
+with other runs beside it: 1 h 50 min to the GDS and 2 h 5 min in the DRC step.
 Set `THREADS` to pin the thread count (default 4). Stages rerun when the
 content of their inputs changes. `build/` holds all results and is not
 committed.
