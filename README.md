@@ -137,7 +137,12 @@ Weaknesses found and not yet answered:
   soft-output registers behind the divider see clk_div2 about 2 ns later.
 - DP_RESET and CAP_RESET cannot be shorter than an SPI write (about 2.4 us),
   so the bench tests them at that length, above the specification's minimum.
-- The stricter antenna deck of the kit was not run.
+- The kit's antenna deck counts a diode that only a higher metal joins. A
+  copy of it that does not count such diodes was run once by hand on the
+  r06 GDS (26 minutes, not part of `make signoff`). It marked one net, with
+  two gates at (2843.6, 1217.8) and (2845.2, 1217.8) um inside OUTBUF's
+  outline, at a cumulative ratio of 210 against the rule's 200 (Ant.b, from
+  Metal4 up). The kit's own deck, which sign-off runs, passes it.
 
 ## Using the repository
 
