@@ -70,11 +70,64 @@ proc misses {} {
   return [list $setup $hold $test_hold [slew_misses]]
 }
 
+# List the pins over their Liberty slew or capacitance limit alone, leaving
+# out the flow's own 1.0 ns slew limit and the pads
+proc liberty_misses {} {
+  set_max_transition 100 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::max_slew [current_design]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> name] && ![regexp {^(u_pad_|IO_BOND_)} $name]} {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Place of a cell pin, in microns
+proc pin_location {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc report_slack {} {
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
   report_tns -min
+}
+
+# Unroute every signal net and route again from the guides. The router
+# reads the pin-access jogs to the macros' and pads' off-grid pins back as
+# diagonal wires and stops on them (DRT-1010), and partial rerouting on
+# the read-back wires gave hundreds of thousands of false markers.
+proc route_again {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Route again
+  global_route -end_incremental -congestion_report_file [file join $::build_dir congestion_eco.rpt]
+  detailed_route -output_drc [file join $::build_dir 5_eco_drc.rpt] -verbose 1
+
+  # Repair the antennas that the new routes break
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc [file join $::build_dir 5_eco_drc.rpt] -verbose 1
+  }
+  check_antennas -report_file [file join $::build_dir antenna_eco.rpt]
 }
 
 extract_routes 5_route
@@ -129,27 +182,7 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
   }
   utl::info FLW 91 "$changed_cells cells new, resized or moved."
 
-  # Unroute every signal net and route again from the guides. The router
-  # reads the pin-access jogs to the macros' and pads' off-grid pins back as
-  # diagonal wires and stops on them (DRT-1010), and partial rerouting on
-  # the read-back wires gave hundreds of thousands of false markers.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-
-  # Route again
-  global_route -end_incremental -congestion_report_file [file join $build_dir congestion_eco.rpt]
-  detailed_route -output_drc [file join $build_dir 5_eco_drc.rpt] -verbose 1
-
-  # Repair the antennas that the new routes break
-  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc [file join $build_dir 5_eco_drc.rpt] -verbose 1
-  }
-  check_antennas -report_file [file join $build_dir antenna_eco.rpt]
+  route_again
 
   # Write the database before extracting, which drops the router's patches
   save_stage 5_eco {Nets/Power Nets/Ground}
@@ -157,6 +190,49 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
   report_slack
   lassign [misses] setup_misses hold_misses test_misses slew_misses
   utl::info FLW 92 "After the ECO: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit."
+
+  # Buffer each pin that is still over its Liberty limit on the new wires.
+  # The repair above reads global-route estimates, so a long wire round a
+  # macro (a hold delay cell north of TRAIN driving a pin on its south edge)
+  # can come out over the SRAM's 0.595 ns input slew or 64 fF output load.
+  # A buffer beside the SRAM pin takes the wire off it.
+  set liberty_misses [liberty_misses]
+  if {[llength $liberty_misses] > 0} {
+    utl::info FLW 93 "Over a Liberty limit after the ECO: [join $liberty_misses {, }]"
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    global_route -start_incremental
+    set index 0
+    foreach name $liberty_misses {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      lassign [pin_location $name] x y
+      if {[get_property $pin direction] eq "output"} {
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+      } else {
+        set loads $pin
+      }
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name limit_buffer_$index \
+        -net_name limit_net_$index -location [list $x $y]
+      incr index
+    }
+    global_connect
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    route_again
+    save_stage 5_eco {Nets/Power Nets/Ground}
+    extract_routes 5_eco
+    report_slack
+    lassign [misses] setup_misses hold_misses test_misses slew_misses
+    utl::info FLW 94 "After $index limit buffers: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, [llength [liberty_misses]] pins over a Liberty limit."
+  }
 } else {
   # Pass the routed database on as it was read, with the router's patches
   # that extraction dropped from this session
