@@ -26,7 +26,8 @@ SIGNOFF PASS (29 checks passed, none open). The project's own checks passed
 on the same layout. In the clean clone itself the run ended in SIGNOFF OPEN,
 only because signoff/pending still listed the missing record, which that run
 then wrote. A layout built in another folder is not yet certain to pass (see
-the weaknesses below).
+the weaknesses below). The ECO stage at this commit also buffers SRAM pins
+left over a Liberty limit (run r07), a step that r06 was built without.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -111,11 +112,13 @@ Weaknesses found and not yet answered:
   HIST's A_DOUT[1]. A third clone (56,002 cells) gave 0.628 ns at TRAIN's
   A_DIN[6], whose hold delay cell (sg13g2_dlygate4sd3_1) stands north of
   TRAIN while the pin is on its south edge, so its 68 fF wire runs round the
-  macro. The flow's own extraction after the ECO reads the same 0.628 ns, but
-  the ECO repairs once, on global-route estimates, and passes the layout on
-  with such a pin still over its Liberty limit. A second repair round on the
-  extracted wires, or delay cells held to the SRAM's pin edge, is the fix
-  still to be made and proved.
+  macro. The flow's own extraction after the ECO read the same 0.628 ns, but
+  the ECO repaired once, on global-route estimates, and passed the layout on
+  with the pin over its Liberty limit. The ECO stage now buffers each pin
+  still over a Liberty limit after its reroute and routes again. On the third
+  clone this left no pin over a limit on the flow's extraction (run r07), but
+  sign-off has not yet judged a layout built with it, and r06 was built
+  before it (the step would not have acted there).
 - The ECO stage triggers on the flow's own 1.0 ns slew limit and then reroutes
   every signal net, which took about 25 minutes in r06 and once stalled at 6
   router markers (r05 record and r04).
