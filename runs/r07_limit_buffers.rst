@@ -38,6 +38,12 @@ On the flow's extraction, which read the same 0.628 ns as sign-off's before
 the fix, no pin is over a Liberty limit now, and setup and hold still hold
 in every mode.
 
-The second round took 32 minutes, most of it in the second reroute of every signal net. Sign-off's own checks were not run on the
-repaired layout. The fix is not yet proved on the build of
+Sign-off's electrical and slack checks were then run on the finished
+layout (``--only electrical,slack``)::
+
+    PASS  electrical   28 of 28 items passed, 150 s
+    PASS  slack        57 of 57 items passed, 151 s
+
+The second round took 32 minutes, most of it in the second reroute of every signal net. The other sign-off checks were not run on
+the repaired layout. The fix is not yet proved on the build of
 this working tree, whose HIST output missed its capacitance limit.

@@ -116,9 +116,10 @@ Weaknesses found and not yet answered:
   the ECO repaired once, on global-route estimates, and passed the layout on
   with the pin over its Liberty limit. The ECO stage now buffers each pin
   still over a Liberty limit after its reroute and routes again. On the third
-  clone this left no pin over a limit on the flow's extraction (run r07), but
-  sign-off has not yet judged a layout built with it, and r06 was built
-  before it (the step would not have acted there).
+  clone this left no pin over a limit, and sign-off's electrical and slack
+  checks passed on the result (run r07). No whole sign-off run has judged a
+  layout built with it yet, and r06 was built before it (the step would not
+  have acted there).
 - The ECO stage triggers on the flow's own 1.0 ns slew limit and then reroutes
   every signal net, which took about 25 minutes in r06 and once stalled at 6
   router markers (r05 record and r04).
