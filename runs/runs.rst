@@ -16,7 +16,7 @@ r03  80a7191  GDS, whole sign-off  -0.177  -1.016  +0.014   0         84504     
 r04  73edb66  GDS, whole sign-off  +0.113  0       +0.022   0         0             1.08 mm2   r04_grid_fill_margins.rst
 r05  33a65a1  ECO (finish failed)  -0.33   -1.38   +0.03    0         not run       n/a        r05_clean_rebuild_eco.rst
 r06  a6cd0d5  GDS, SIGNOFF PASS    +0.586  0       +0.036   0         0             1.09 mm2   r06_clean_rebuild.rst
-r07  e7f9128  ECO (other folder)   +0.34   0       +0.03    0         not run       n/a        r07_limit_buffers.rst
+r07  e7f9128  ECO (other folder)   +0.338  0       +0.030   0         not run       n/a        r07_limit_buffers.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 signoff.csv holds the figures of the r06 sign-off run, written by
