@@ -31,7 +31,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-.PHONY: FORCE help synth bench early ci signoff
+.PHONY: FORCE help synth bench early ci signoff release
 
 help:
 	@echo "make synth      synthesize $(TOP) into $(BUILD)/synth"
@@ -39,16 +39,19 @@ help:
 	@echo "make early      run signoff --early on the placed database"
 	@echo "make ci         what CI runs: bench, the flow through global placement, early and the floorplan check"
 	@echo "make signoff    rebuild everything to GDS and run the whole sign-off"
+	@echo "make release    the same with the release bars, under which an open item fails"
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL) flow/synth.tcl))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL) flow/elaborate.tcl flow/synth.tcl))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synth: yosys on $(words $(RTL)) files, log in $(SYNTH_DIR)/yosys.log"
-	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL)" yosys -c flow/synth.tcl > $(SYNTH_DIR)/yosys.log 2>&1 \
+	@echo "synth: yosys on $(words $(RTL)) files, logs in $(SYNTH_DIR)"
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL)" yosys -c flow/elaborate.tcl > $(SYNTH_DIR)/elaborate.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/elaborate.log; echo "synth: elaboration failed"; exit 1; }
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) yosys -c flow/synth.tcl > $(SYNTH_DIR)/yosys.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/yosys.log; echo "synth: failed"; exit 1; }
 	@grep -E "ABC buffers removed" $(SYNTH_DIR)/yosys.log | tail -n 1
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$|Chip area" $(SYNTH_DIR)/stat.txt
@@ -110,13 +113,19 @@ ci:
 
 # The whole sign-off, then the project's own checks; every step runs, and the target fails if any failed.
 # The checks that read the run's parasitics and currents come after it.
+# RELEASE=1 applies the release bars, under which an open item fails, and RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
 signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
 	@failed=""; \
 	for step in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	$(SIGNOFF) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for step in $(POST_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
+
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
 
 # Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC.
 # The SPEF comes from the last whole sign-off run, so run make signoff first.

@@ -36,8 +36,8 @@ foreach inst [$floorplan_block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-check "starting utilization" [expr {$utilization >= 50.0 && $utilization <= 52.0}] \
-  [format "%.1f%% of a %.0f x %.0f um core, target 52%%" $utilization \
+check "starting utilization" [expr {$utilization >= 51.0 && $utilization <= 53.0}] \
+  [format "%.1f%% of a %.2f x %.2f um core, target 52%% within a point" $utilization \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 
 # The placed design
@@ -45,6 +45,20 @@ read_db $placed_odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+
+# The outline frozen at the RTL freeze, as the specification's floorplan section states it
+set frozen_die {0.0 0.0 3306.0 2000.0}
+set frozen_core {390.24 427.14 2916.00 1572.48}
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set equal 1
+  foreach value $found target $frozen {
+    if {abs($value - $target) > 0.001} {
+      set equal 0
+    }
+  }
+  check "frozen $name outline" $equal "[format {%.2f %.2f %.2f %.2f} {*}$found] um, frozen [format {%.2f %.2f %.2f %.2f} {*}$frozen] um"
+}
 
 # Core rows fill a rectangle
 set rows_low [$core yMax]

@@ -1,6 +1,7 @@
 # Clock trees and timing repair
 
 source [file join [file dirname [info script]] lib setup.tcl]
+source [file join [file dirname [info script]] lib macro_pins.tcl]
 set start [clock seconds]
 
 open_stage 3_place
@@ -130,6 +131,63 @@ foreach net [$block getNets] {
     [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
   }
   utl::info FLW 63 "Clock net [$net getName] split from [llength $loads] loads into $groups groups."
+}
+
+# Clock the divider flop from the clk pad through a branch of its own. On a
+# leaf of the register tree it sees clk at about 2.7 ns, and the registers on
+# clk_div2 another 1.7 ns later, over the 3.5 ns insertion target. The
+# branch runs north from the pad to the divider's row and then east, with a
+# buffer every 250 um, as the trunk does through the channel.
+set divider_buffer [find_instance u_core.u_clkrst.u_div2_buf.u_cell]
+set divider_net [[$divider_buffer findITerm A] getNet]
+set clock_side $divider_buffer
+set divider [[$divider_net getFirstOutput] getInst]
+while {[string match sg13g2_buf_* [[$divider getMaster] getName]]} {
+  set clock_side $divider
+  set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
+}
+set divider_clock [$divider findITerm CLK]
+set pad_net [[[pad_cell u_pad_clk] findITerm p2c] getNet]
+lassign [$divider_clock getAvgXY] found divider_x divider_y
+set north_run [expr {$divider_y - $pad_y}]
+set east_run [expr {$divider_x - $pad_x}]
+set branch_length [expr {abs($north_run) + abs($east_run)}]
+set branch_count [expr {int(ceil($branch_length / (250.0 * $dbu)))}]
+set net $pad_net
+for {set index 1} {$index <= $branch_count} {incr index} {
+  set run [expr {$branch_length * ($index - 0.5) / $branch_count}]
+  if {$run <= abs($north_run)} {
+    set x $pad_x
+    set y [expr {$pad_y + ($north_run < 0 ? -1 : 1) * $run}]
+  } else {
+    set x [expr {$pad_x + ($east_run < 0 ? -1 : 1) * ($run - abs($north_run))}]
+    set y $divider_y
+  }
+  set buffer [odb::dbInst_create $block $trunk_master clk_divider_buffer_$index]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_divider_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+}
+$divider_clock disconnect
+$divider_clock connect $net
+utl::info FLW 65 "Divider [$divider getName] on a branch of $branch_count buffers over [format %.0f [expr {$branch_length / $dbu}]] um from the clk pad."
+
+# Leave the divider's output to the clock buffer alone. Its count and scan
+# loads get a buffer of their own, which shortens the flop's clock-to-output.
+set divider_output [$divider findITerm Q]
+set data_loads {}
+foreach iterm [[$divider_output getNet] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_side} {
+    lappend data_loads [get_pins [iterm_name $iterm]]
+  }
+}
+lassign [$divider getLocation] x y
+if {[llength $data_loads] > 0} {
+  insert_buffer -load_pins $data_loads -buffer_cell sg13g2_buf_2 -buffer_name divider_data \
+    -net_name divider_data -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # Legalize the clock buffers
@@ -268,15 +326,16 @@ set_dont_touch [insert_buffer -load_pins $out_clk_pin -buffer_cell sg13g2_dlygat
   -buffer_name out_clk_delay -net_name out_clk_delayed \
   -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
 
-# Delay the data and scan inputs of the soft-output registers by five delay
-# cells each. They capture on clk_div2, which arrives about 2 ns after clk
-# because of the divider flop, so hold from the clk registers fails by
-# 1.9 ns at the slow corner and 0.9 ns at the fast one. Setup has over 7 ns.
-# The flow's own repairs leave these paths alone, because with two corners
-# loaded their clock latency is wrong, and flow/soft_outputs.tcl times them.
-# The cells are named without the register's brackets and dots, which the
-# parasitics reader of the power analysis took for a net's name.
-set soft_delay_cells 5
+# Delay the data and scan inputs of the soft-output registers by three delay
+# cells each. Their clock comes through the divider's branch, the inverter
+# and the mux, and meets the clk registers that launch into them only within
+# a few tenths of a nanosecond, so hold at the fast corner has no margin
+# without the cells (1.4 ns with five cells, 2.5 ns of setup at the slow
+# corner). The flow's own repairs leave these paths alone, because with two
+# corners loaded their clock latency is wrong, and flow/soft_outputs.tcl
+# times them. The cells are named without the register's brackets and dots,
+# which the parasitics reader of the power analysis took for a net's name.
+set soft_delay_cells 3
 foreach register [get_cells [all_registers -clock clk_div2]] {
   set name [get_full_name $register]
   set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
@@ -336,6 +395,10 @@ set area_after [cell_area]
 utl::info FLW 62 [format "Hold repair in the test modes added %d cells; all hold cells take %.2f%% of the cell area." \
   $test_cells [expr {100 * ($area_after - $area_before) / $area_after}]]
 
+# Put the hold delay cells of the SRAM inputs on the pin's side of the macro.
+# The repair places them near the driver, which can leave a long wire round
+# the macro to a pin on its far edge.
+pull_to_macro_pins drivers 20.0
 global_connect
 detailed_placement
 check_placement -verbose
@@ -365,6 +428,16 @@ utl::info FLW 61 [format "Core clock at the slow corner: flops %.3f to %.3f ns, 
   [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] [arrival $core_flop_pins] \
   [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
   [expr {[lindex $all_arrivals end] - [lindex $all_arrivals 0]}]]
+
+# Report the divider and the registers behind it at the slow corner. They
+# capture on the falling edge of clk_div2, half a clk_div2 period after its
+# rise, so that much is taken off their arrival.
+set divided_arrivals [lmap pin [get_pins [all_registers -clock clk_div2 -clock_pins]] {
+  expr {[get_property $pin arrival_max_rise] - 7.5}
+}]
+utl::info FLW 66 [format "Divider clock at %.3f ns; %d registers on clk_div2 at %.3f to %.3f ns from the clk pad" \
+  [arrival [iterm_name $divider_clock]] [llength $divided_arrivals] \
+  [tcl::mathfunc::min {*}$divided_arrivals] [tcl::mathfunc::max {*}$divided_arrivals]]
 
 save_stage 4_cts {Nets/Power Nets/Ground}
 stage_done cts $start

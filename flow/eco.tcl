@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] lib setup.tcl]
+source [file join [file dirname [info script]] lib macro_pins.tcl]
 set start [clock seconds]
 
 set ::clock_tree_built 1
@@ -106,40 +107,116 @@ proc report_slack {} {
   report_tns -min
 }
 
-# Unroute every signal net and route again from the guides. The router
-# reads the pin-access jogs to the macros' and pads' off-grid pins back as
-# diagonal wires and stops on them (DRT-1010), and partial rerouting on
-# the read-back wires gave hundreds of thousands of false markers.
-proc route_again {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Note each cell's master and place
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+# Name the nets of the cells that are new, resized or moved since a note
+proc changed_nets {before} {
+  set nets [dict create]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
     }
   }
+  return [list $cells $nets]
+}
 
-  # Route again
+# Count the markers in a router report
+proc router_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Route again the nets that the ECO touched. Every net into a macro or a pad
+# is routed afresh too, because the router reads the pin-access jogs to their
+# off-grid pins back as diagonal wires and stops on them (DRT-1010). Should
+# the router stop or leave markers, every signal net is routed again.
+proc route_again {touched} {
+  set block [ord::get_db_block]
+  set round_start [clock seconds]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set reroute [dict exists $touched [$net getName]]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isPad]} {
+        set reroute 1
+      }
+    }
+    if {$reroute} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 95 "[dict size $touched] nets touched; $destroyed routed nets unrouted, with those into the macros and pads."
+
+  # Route the unrouted nets
+  set report [file join $::build_dir 5_eco_drc.rpt]
+  file delete -force $report
   global_route -end_incremental -congestion_report_file [file join $::build_dir congestion_eco.rpt]
-  detailed_route -output_drc [file join $::build_dir 5_eco_drc.rpt] -verbose 1
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set markers [router_markers $report]
+  utl::info FLW 96 [format "Incremental route: %s, %d router markers, %d s." \
+    [expr {$failed ? "stopped ($message)" : "done"}] $markers [expr {[clock seconds] - $round_start}]]
+
+  # Route every signal net again where that failed
+  if {$failed || $markers > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete -force $report
+    detailed_route -output_drc $report -verbose 1
+    utl::info FLW 97 [format "Full route: %d router markers, %d s." \
+      [router_markers $report] [expr {[clock seconds] - $round_start}]]
+  }
 
   # Repair the antennas that the new routes break
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     global_connect
-    detailed_route -output_drc [file join $::build_dir 5_eco_drc.rpt] -verbose 1
+    detailed_route -output_drc $report -verbose 1
   }
   check_antennas -report_file [file join $::build_dir antenna_eco.rpt]
+  utl::info FLW 98 [format "Routing round done in %d s, %d router markers." \
+    [expr {[clock seconds] - $round_start}] [router_markers $report]]
 }
 
 extract_routes 5_route
 report_slack
+report_macro_pins
 lassign [misses] setup_misses hold_misses test_misses slew_misses
 utl::info FLW 90 "Routed: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit."
 
 if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
-  # Note each cell's master and place, and hold the placed cells where they are
-  set before [dict create]
+  # Hold the placed cells where they are
+  set before [cell_states]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -172,17 +249,10 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
   }
 
   # Count the new, resized and moved cells
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      incr changed_cells
-    }
-  }
+  lassign [changed_nets $before] changed_cells touched
   utl::info FLW 91 "$changed_cells cells new, resized or moved."
 
-  route_again
+  route_again $touched
 
   # Write the database before extracting, which drops the router's patches
   save_stage 5_eco {Nets/Power Nets/Ground}
@@ -199,6 +269,7 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
   set liberty_misses [liberty_misses]
   if {[llength $liberty_misses] > 0} {
     utl::info FLW 93 "Over a Liberty limit after the ECO: [join $liberty_misses {, }]"
+    set before [cell_states]
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -226,7 +297,7 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
         $inst setPlacementStatus PLACED
       }
     }
-    route_again
+    route_again [lindex [changed_nets $before] 1]
     save_stage 5_eco {Nets/Power Nets/Ground}
     extract_routes 5_eco
     report_slack
@@ -245,6 +316,7 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
 }
 
 # Report
+report_macro_pins
 set report [file join $build_dir 5_eco.rpt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast >> $report

@@ -49,29 +49,27 @@ set outbuf_gap 60.0
 set formatter_band 60.0
 set min_core_width [expr {$row_length + $outbuf_gap + $macro_height + $formatter_band}]
 
-# Size the core for the starting utilization, its width set by the macros
-set utilization 0.52
+# Take the outline frozen at the RTL freeze, derived in the specification's
+# floorplan section. It is not sized from this netlist's area, so a netlist a
+# few cells larger cannot move it.
 set site_width 0.48
 set row_height 3.78
 set core_ring_band 70.0
-set max_core_height [expr {$die_height - 2 * ($io_offset + $pad_depth + $core_ring_band)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$core_area / $min_core_width}]
-set core_width $min_core_width
-if {$core_height > $max_core_height} {
-  set core_height $max_core_height
-  set core_width [expr {$core_area / $core_height}]
-}
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-
-# Keep the core on the track grid so the cells' pins meet the tracks
-set core_x0 [expr {ceil(($io_offset + $pad_depth + $core_ring_band) / $site_width) * $site_width}]
-set core_y0 [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+set die_width 3306.0
+set core_x0 390.24
+set core_y0 427.14
+set core_width 2525.76
+set core_height 1145.34
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $core_ring_band + $pad_depth + $io_offset}]
-set die_width [expr {ceil($die_width)}]
+
+# Stop on an outline that the pad ring or the macro rows cannot take
+if {abs($die_height - 2000.0) > 0.005} {
+  utl::error FLW 15 [format "The pad ring needs a die %.2f um high, the frozen outline has 2000 um." $die_height]
+}
+if {$core_width < $min_core_width} {
+  utl::error FLW 16 [format "The macro rows need a core %.2f um wide, the frozen outline has %.2f um." $min_core_width $core_width]
+}
 utl::info FLW 10 [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 utl::info FLW 11 [format "Die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0]

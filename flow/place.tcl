@@ -1,6 +1,7 @@
 # Placement and scan stitching
 
 source [file join [file dirname [info script]] lib setup.tcl]
+source [file join [file dirname [info script]] lib macro_pins.tcl]
 set start [clock seconds]
 
 open_stage 2_3_pdn slow
@@ -18,6 +19,10 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 set place_density 0.70
 global_placement -density $place_density -pad_left 1 -pad_right 1
 utl::info FLW 40 "Global placement done after [expr {[clock seconds] - $start}] s."
+
+# Put each flop that registers an SRAM output beside its pin, so that the
+# macro drives no long wire
+pull_to_macro_pins captures 20.0
 
 # Find the net that a pad drives into the core, or the one that drives it
 proc pad_net {name pin} {

@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source [file join [file dirname [info script]] lib setup.tcl]
+source [file join [file dirname [info script]] lib macro_pins.tcl]
 set start [clock seconds]
 
 set ::clock_tree_built 1
@@ -108,6 +109,7 @@ set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis $test_ports
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+pull_to_macro_pins drivers 20.0
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir congestion_repair.rpt]

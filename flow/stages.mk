@@ -3,7 +3,7 @@
 FUNC_SDC := constraints/func.sdc
 REPAIR_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_LIB := flow/lib/setup.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/macro_pins.tcl
 STAMPS := $(BUILD)/stamps
 
 FLOORPLAN_ODB := $(BUILD)/2_1_floorplan.odb
@@ -55,22 +55,22 @@ $(PDN_ODB): $(STAMPS)/pdn.sha256
 
 $(PLACED_ODB): $(STAMPS)/place.sha256
 	$(call run_stage,place)
-	@grep -h -E "FLW-004[01]|^(worst slack|tns)" $(BUILD)/place.log
+	@grep -h -E "FLW-00(30|4[01])|^(worst slack|tns)" $(BUILD)/place.log
 
 # Clock trees and repair, with the scan enable left free so that shift paths get hold repair
 $(CTS_ODB): $(STAMPS)/cts.sha256
 	$(call run_stage,cts,$(REPAIR_SDC))
-	@grep -h -E "FLW-00(59|6[12])" $(BUILD)/cts.log
+	@grep -h -E "FLW-00(30|59|6[1256])" $(BUILD)/cts.log
 	$(call soft_outputs,4_cts,0)
 
 $(ROUTED_ODB): $(STAMPS)/route.sha256
 	$(call run_stage,route,$(REPAIR_SDC))
-	@grep -h -E "FLW-007[03]|ANT-000|Total +[0-9]+ +[0-9]+" $(BUILD)/route.log
+	@grep -h -E "FLW-00(30|7[03])|ANT-000|Total +[0-9]+ +[0-9]+" $(BUILD)/route.log
 
 # Last repairs on the extracted routed database
 $(ECO_ODB): $(STAMPS)/eco.sha256
 	$(call run_stage,eco,$(REPAIR_SDC))
-	@grep -h -E "FLW-009" $(BUILD)/eco.log
+	@grep -h -E "FLW-009|FLW-0031" $(BUILD)/eco.log
 	$(call soft_outputs,5_eco,1)
 
 # Fill cells, seal ring, metal fill and the GDS

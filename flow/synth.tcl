@@ -14,20 +14,13 @@ set srams [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib]
 
-# Read kit cells, pads and SRAMs as black boxes
-read_liberty -lib $cells
-read_liberty -lib $pads
+# Read the elaborated design, whose black boxes hold the kit's cells, pads and SRAMs
+read_rtlil $out/elaborated.il
+hierarchy -check -top $top
 set area_libs [list -liberty $cells -liberty $pads]
 foreach sram $srams {
-  read_liberty -lib $sram
   lappend area_libs -liberty $sram
 }
-
-# Read the RTL on one thread. Parsing on several threads gave a different
-# netlist on each run (56,044 and 56,068 cells from the same inputs), and on
-# one thread two runs gave the same netlist.
-read_slang --top $top -D SYNTHESIS --threads 1 {*}$::env(SYNTH_FILES)
-hierarchy -check -top $top
 
 # Mark the cells that the RTL instantiates by hand, so that no later step maps, sizes or removes them
 setattr -set hand_instantiated 1 t:sg13g2_*

@@ -138,3 +138,8 @@ max = 184.0
 [[goal]]
 figure = "bench_latency_spread_clocks"
 max = 0.0
+
+# Outline at RTL freeze: 52% starting utilization gives a 2525.76 x 1145.34 um core in a 3306 x 2000 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6612000.0
