@@ -127,21 +127,39 @@ signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
-# Hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC.
-# The SPEF comes from the last whole sign-off run, so run make signoff first.
+# Hand-off views for chip integration, from the signed-off database and sign-off's own extraction.
+# The rule rebuilds no stage, so that the views come from the layout that sign-off judged. Run make signoff first.
 HANDOFF := build/handoff
-SIGNOFF_SPEF := build/signoff/$(TOP)/parasitics
+HANDOFF_CHECK := build/checks/handoff
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func scan_shift scan_capture
 
-.PHONY: handoff
-handoff: $(FINAL_ODB) $(FINAL_GDS)
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	cp constraints/*.sdc $(HANDOFF)/
-	cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(HANDOFF)/
-	for corner in slow fast; do \
-	  spef=$(SIGNOFF_SPEF)/$$( [[ $$corner == slow ]] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$$spef FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc \
-	    openroad -no_splash -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
+# $(call handoff_view,LOG,SETTINGS) runs one session of flow/handoff.tcl
+handoff_view = echo "handoff: $(1)"; \
+  HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(BUILD) $(2) openroad -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
+  > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(1).log; echo "handoff: $(1) failed"; exit 1; }
+
+.PHONY: handoff handoff-check
+handoff:
+	@for file in $(FINAL_ODB) $(FINAL_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	@ls $(HANDOFF)
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/logs
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_SPEF)/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; done
+	@$(call handoff_view,layout,HANDOFF_VIEW=layout)
+	@for mode in $(HANDOFF_MODES); do $(call handoff_view,$$mode,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode); done
+# Write the timing model of each corner in a session of its own, with its own parasitics
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_view,$$corner,HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef); \
+	done
+	tclsh flow/handoff_manifest.tcl $(HANDOFF) $(HANDOFF_CORNERS) -- $(HANDOFF_MODES)
+	@cat $(HANDOFF)/manifest.txt
+
+# Read every view as an integrator would, and hold the slack to sign-off's own figures
+handoff-check:
+	python3 tests/checks/handoff_check.py --handoff $(HANDOFF) --report $(SIGNOFF_OUT)/report.json \
+	  --threads $(THREADS) --out $(HANDOFF_CHECK)
