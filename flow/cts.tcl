@@ -293,14 +293,16 @@ foreach gate $gates {
 
 # Move each test-mode clock mux's clk input down the tree in the same way,
 # so that the ADC and SPI registers meet the others in the test modes. The
-# offset below the mux is taken through its functional input.
+# offset below the mux is taken through its functional input. The soft-output
+# mux stands at the east edge, where the tree within 400 um is too late for
+# it, so the muxes look twice as far.
 foreach pin $test_clock_pins {
   lassign [split $pin /] mux_name clock_input
   set mux [$block findInst $mux_name]
   set muxed_pins [lmap iterm [tree_sinks [[$mux findITerm X] getNet]] {iterm_name $iterm}]
   set functional_input [expr {$clock_input eq "A1" ? "A0" : "A1"}]
   set offset [expr {[arrival $muxed_pins] - [arrival $mux_name/$functional_input]}]
-  hang_on_tree [$mux findITerm $clock_input] [expr {$flop_mean - $offset}]
+  hang_on_tree [$mux findITerm $clock_input] [expr {$flop_mean - $offset}] 800.0
   utl::info FLW 64 [format "Test clock mux %s: %d registers, %.3f ns behind its input" \
     $mux_name [llength $muxed_pins] $offset]
 }

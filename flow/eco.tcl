@@ -107,23 +107,34 @@ proc report_slack {} {
   report_tns -min
 }
 
-# Note each cell's master and place
+# Note each cell's master and place, and each signal net's pins
 proc cell_states {} {
-  set states [dict create]
+  set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  return $states
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]]
+    }
+  }
+  return [list $cells $nets]
 }
 
-# Name the nets of the cells that are new, resized or moved since a note
+# Name the nets whose pins changed since a note, and those of the cells that
+# are new, resized or moved. Repair moves such as unbuffering and pin swaps
+# rewire nets without moving a cell, so the pins are compared too.
 proc changed_nets {before} {
+  lassign $before cells_before nets_before
+  lassign [cell_states] cells_after nets_after
   set nets [dict create]
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
       continue
     }
     incr cells
@@ -132,6 +143,11 @@ proc changed_nets {before} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] 1
       }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set nets $name 1
     }
   }
   return [list $cells $nets]

@@ -24,7 +24,8 @@ proc pin_distance {inst iterm} {
   return [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
 }
 
-# Move the cells that serve one SRAM pin alone next to that pin. Kind
+# Move the cells that serve one SRAM pin alone next to that pin, antenna
+# diodes aside. Kind
 # "drivers" takes the buffers and delay cells that drive an input pin, kind
 # "captures" the flops that take an output pin. Cells within reach stay.
 proc pull_to_macro_pins {kind reach} {
@@ -41,13 +42,15 @@ proc pull_to_macro_pins {kind reach} {
         continue
       }
       set cells {}
+      set pins [llength [lsearch -all -inline -not -regexp \
+        [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}] {^sg13g2_antennanp}]]
       if {$kind eq "drivers" && [$iterm isInputSignal]} {
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [llength [$net getITerms]] == 2
+        if {$driver ne "NULL" && $pins == 2
             && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
           lappend cells [$driver getInst]
         }
-      } elseif {$kind eq "captures" && [$iterm isOutputSignal] && [llength [$net getITerms]] == 2} {
+      } elseif {$kind eq "captures" && [$iterm isOutputSignal] && $pins == 2} {
         foreach load [$net getITerms] {
           set inst [$load getInst]
           if {[$load isInputSignal] && [$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
