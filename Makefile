@@ -127,6 +127,13 @@ signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
+# Latency report from bench runs with a probe bound in; name the run with RUN=
+.PHONY: latency-report
+latency-report:
+	$(if $(RUN),,$(error set RUN, for example make latency-report RUN=r08))
+	python3 tests/latency/run_probe.py --out build/latency --threads $(THREADS)
+	python3 tests/latency/latency_report.py --run $(RUN) --logs build/latency --out runs/reports/latency_report.rst
+
 # Hand-off views for chip integration, from the signed-off database and sign-off's own extraction.
 # The rule rebuilds no stage, so that the views come from the layout that sign-off judged. Run make signoff first.
 HANDOFF := build/handoff

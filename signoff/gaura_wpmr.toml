@@ -87,7 +87,7 @@ reason = "Held stable from before the toggle until the other side has taken them
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_regs.ctrl_cap_reset"]
-reason = "CTRL.CAP_RESET is a static bit that the host holds for at least three adc_clk periods"
+reason = "CTRL.CAP_RESET is a static bit that the host holds for at least 2,450 ns, two SPI writes, which is over 80 adc_clk periods"
 
 [[crossing]]
 scheme = "other"

@@ -44,6 +44,8 @@ module gaura_wpmr_tb;
   localparam longint SPI_HALF_PS = 50_000;
   localparam longint MOSI_DELAY_PS = 5_000;
   localparam longint CS_HIGH_PS = 50_000;
+  // Shortest CTRL reset, two writes in a row: 24 spi_sclk periods and the spi_cs_n high time
+  localparam longint CTRL_RESET_MIN_PS = 48 * SPI_HALF_PS + CS_HIGH_PS;
   localparam longint ADC_DATA_DELAY_PS = 6_000;
   localparam longint RESET_LOW_PS = 200_000;
   localparam longint HOLD_WINDOW_PS = 2_000;
@@ -51,11 +53,12 @@ module gaura_wpmr_tb;
   localparam int TEST_MODE_CLOCKS = 64;
   localparam int NO_LINE = -1;
   localparam int MAX_FAILURE_LINES = 60;
+  localparam int MAX_RESTARTS = 16;
 
   typedef enum int {ADC_RUN, ADC_STOP, ADC_DOUBLE} adc_mode_t;
   typedef enum int {REF_NONE, REF_SOFT, REF_RESTART} reference_t;
   typedef enum int {RX_IDLE, RX_RUNNING} receiver_state_t;
-  typedef enum int {RESET_DP, RESET_CAP, RESET_PIN, RESET_ALL} reset_kind_t;
+  typedef enum int {RESET_DP, RESET_CAP, RESET_BOTH, RESET_PIN, RESET_ALL, RESET_NONE} reset_kind_t;
 
   // Chip ports
   logic        clk;
@@ -150,6 +153,7 @@ module gaura_wpmr_tb;
   logic [15:0] pattern_list [0:3] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
   int cut_list [0:4] = '{1, 8, 9, 16, 23};
   longint spi_write_time;
+  bit     spi_back_to_back;
   longint cs_high_since;
   longint sclk_rise_time;
   bit     launch_reported;
@@ -168,6 +172,7 @@ module gaura_wpmr_tb;
   bit         plan_aligned;
   int         plan_edge_floor;
   longint     plan_tolerance_ps;
+  reset_kind_t plan_kind;
   bit         stop_expected;
   longint     stop_deadline;
   bit         quiet;
@@ -182,6 +187,7 @@ module gaura_wpmr_tb;
   bit         start_aligned;
   int         start_edge_floor;
   longint     start_tolerance_ps;
+  reset_kind_t start_kind;
   bit         start_resolved;
   int         start_i0;
   int         start_e31;
@@ -205,6 +211,10 @@ module gaura_wpmr_tb;
   longint run_latency_min;
   longint run_latency_max;
   int     restarts_checked;
+  int     restarts_logged;
+  reset_kind_t restart_kind [0:MAX_RESTARTS-1];
+  longint restart_latency_ps [0:MAX_RESTARTS-1];
+  longint restart_before_ps [0:MAX_RESTARTS-1];
 
   // Reporting
 
@@ -468,6 +478,10 @@ module gaura_wpmr_tb;
         spi_write_time = $time;
       #(SPI_HALF_PS);
       spi_sclk = 1'b0;
+
+      // Raise spi_cs_n at the last falling edge, the earliest that mode 0 allows
+      if (spi_back_to_back && i == bits - 1)
+        break;
       #(MOSI_DELAY_PS);
       spi_mosi = (i + 1 < bits) ? tx[bits - 2 - i] : 1'b0;
       #(SPI_HALF_PS - MOSI_DELAY_PS);
@@ -574,6 +588,8 @@ module gaura_wpmr_tb;
     start_aligned = plan_aligned;
     start_edge_floor = plan_edge_floor;
     start_tolerance_ps = plan_tolerance_ps;
+    start_kind = plan_kind;
+    plan_kind = RESET_NONE;
     plan_reference = REF_NONE;
     plan_aligned = 0;
     start_resolved = 0;
@@ -696,6 +712,12 @@ module gaura_wpmr_tb;
                          clocks_of(epoch_latency_ps)));
         else
           note($sformatf("receiver: start %0d latency %0.3f clocks", starts, clocks_of(latency)));
+        if (start_kind != RESET_NONE && restarts_logged < MAX_RESTARTS) begin
+          restart_kind[restarts_logged] = start_kind;
+          restart_latency_ps[restarts_logged] = latency;
+          restart_before_ps[restarts_logged] = epoch_latency_ps;
+          restarts_logged++;
+        end
         epoch_latency_ps = latency;
       end
     end
@@ -995,27 +1017,51 @@ module gaura_wpmr_tb;
       note($sformatf("%s: irq set by a sample with adc_ovr", what));
   endtask
 
+  function automatic string reset_name(reset_kind_t kind);
+    case (kind)
+      RESET_DP:   return "DP_RESET";
+      RESET_CAP:  return "CAP_RESET";
+      RESET_BOTH: return "DP_RESET and CAP_RESET";
+      RESET_PIN:  return "rst_n";
+      RESET_ALL:  return "all resets together";
+      default:    return "no reset";
+    endcase
+  endfunction
+
   // One reset in mid-traffic, landed at phase_ps after an adc_clk edge, then the checked restart
   task automatic reset_and_restart(input reset_kind_t kind, input longint phase_ps);
     longint release_time;
+    longint set_time;
     logic [63:0] rx;
+    logic [15:0] bits;
     string name;
     int start_number;
-    name = (kind == RESET_DP) ? "DP_RESET" : (kind == RESET_CAP) ? "CAP_RESET"
-         : (kind == RESET_PIN) ? "rst_n" : "all resets together";
+    name = reset_name(kind);
     start_number = starts + 1;
 
-    if (kind == RESET_DP || kind == RESET_CAP) begin
+    if (kind == RESET_DP || kind == RESET_CAP || kind == RESET_BOTH) begin
+      bits = (kind == RESET_DP) ? DP_RESET : (kind == RESET_CAP) ? CAP_RESET : (DP_RESET | CAP_RESET);
       land_after_adc_edge(phase_ps, SPI_HALF_PS + 46 * SPI_HALF_PS);
       note($sformatf("reset test: %s at clock %0d, %0d ps after an adc_clk edge", name,
                      clock_count + (SPI_HALF_PS + 46 * SPI_HALF_PS) / period_ps, phase_ps));
-      spi_write(ADDR_CTRL, (kind == RESET_DP) ? DP_RESET : CAP_RESET);
 
-      // Clear it with the next transfer, the shortest reset that SPI can make
+      // Set and clear with two writes in a row, the shortest reset that SPI can make
+      spi_back_to_back = 1;
+      spi_write(ADDR_CTRL, bits);
+      set_time = spi_write_time;
       spi_write(ADDR_CTRL, 16'h0000);
+      spi_back_to_back = 0;
       release_time = spi_write_time;
       release_restart(release_time, 0);
-      note($sformatf("reset test: %s released at clock %0d", name, clock_count));
+      plan_kind = kind;
+      if (release_time - set_time != CTRL_RESET_MIN_PS)
+        fail($sformatf("reset test: %s held for %0d ps, not the minimum of %0d ps", name, release_time - set_time,
+                       CTRL_RESET_MIN_PS));
+      else
+        note($sformatf("reset test: %s released at clock %0d after %0.1f ns (%0.2f clocks)", name, clock_count,
+                       (release_time - set_time) / 1000.0, clocks_of(release_time - set_time)));
+
+      // First access, a STATUS read as early as SPI allows after the release
       check_status_in_sweep({name, " access after release"});
       expect_register(ADDR_MU, shadow[ADDR_MU], 16'hFFFF, {name, " keeps registers"});
     end else begin
@@ -1054,6 +1100,7 @@ module gaura_wpmr_tb;
       spi_write(ADDR_CTRL, 16'h0000);
       release_time = spi_write_time;
       release_restart(release_time, period_ps);
+      plan_kind = kind;
       note($sformatf("reset test: %s, datapath released at clock %0d", name, clock_count));
     end
 
@@ -1202,7 +1249,44 @@ module gaura_wpmr_tb;
     end
   endtask
 
-  // Each reset alone in mid-traffic and all together, each followed by a checked restart
+  // Print the latency of the first restart of each kind and the largest change at a restart
+  task automatic restart_figures();
+    string label [0:4] = '{"dp_reset", "cap_reset", "both_resets", "rst_n", "all_resets"};
+    bit shown [0:4] = '{0, 0, 0, 0, 0};
+    longint change;
+    longint ctrl_change;
+    longint pin_change;
+    int kind;
+    ctrl_change = 0;
+    pin_change = 0;
+    if (!first_latency_known) begin
+      fail("reset test: no latency measured");
+      return;
+    end
+    $display("FIGURE latency_clocks_before_resets %0.4f", clocks_of(first_latency_ps));
+    for (int i = 0; i < restarts_logged; i++) begin
+      kind = int'(restart_kind[i]);
+      change = restart_latency_ps[i] - restart_before_ps[i];
+      if (change < 0)
+        change = -change;
+      if (kind == int'(RESET_PIN) || kind == int'(RESET_ALL))
+        pin_change = (change > pin_change) ? change : pin_change;
+      else
+        ctrl_change = (change > ctrl_change) ? change : ctrl_change;
+      if (!shown[kind]) begin
+        $display("FIGURE latency_clocks_after_%s %0.4f", label[kind], clocks_of(restart_latency_ps[i]));
+        shown[kind] = 1;
+      end
+    end
+    foreach (shown[k])
+      if (!shown[k])
+        fail($sformatf("reset test: no latency measured after %s", reset_name(reset_kind_t'(k))));
+    $display("FIGURE ctrl_restart_latency_change_clocks %0.4f", clocks_of(ctrl_change));
+    $display("FIGURE rst_n_restart_latency_change_clocks %0.4f", clocks_of(pin_change));
+    $display("FIGURE ctrl_reset_min_ns %0.1f", CTRL_RESET_MIN_PS / 1000.0);
+  endtask
+
+  // Each reset alone in mid-traffic and together, each at its minimum length and followed by a checked restart
   task automatic test_resets();
     int phase;
     int base;
@@ -1231,13 +1315,16 @@ module gaura_wpmr_tb;
     phase = base;
     reset_and_restart(RESET_DP, phase * period_ps + random_below(int'(period_ps)));
     reset_and_restart(RESET_CAP, ((phase + 1) % 4) * period_ps + random_below(int'(period_ps)));
-    reset_and_restart(RESET_PIN, ((phase + 2) % 4) * period_ps + random_below(int'(period_ps)));
-    reset_and_restart(RESET_ALL, ((phase + 3) % 4) * period_ps + random_below(int'(period_ps)));
+    reset_and_restart(RESET_BOTH, ((phase + 2) % 4) * period_ps + random_below(int'(period_ps)));
+    reset_and_restart(RESET_PIN, ((phase + 3) % 4) * period_ps + random_below(int'(period_ps)));
+    reset_and_restart(RESET_ALL, phase * period_ps + random_below(int'(period_ps)));
     reset_and_restart(RESET_DP, ((phase + 2) % 4) * period_ps + random_below(int'(period_ps)));
     reset_and_restart(RESET_CAP, ((phase + 3) % 4) * period_ps + random_below(int'(period_ps)));
-    if (restarts_checked != 6)
-      fail($sformatf("reset test: %0d of 6 restarts checked", restarts_checked));
+    reset_and_restart(RESET_BOTH, ((phase + 1) % 4) * period_ps + random_below(int'(period_ps)));
+    if (restarts_checked != 8)
+      fail($sformatf("reset test: %0d of 8 restarts checked", restarts_checked));
     expect_register(ADDR_STATUS, 16'h0000, OVERFLOW | UNDERFLOW, "after the resets");
+    restart_figures();
   endtask
 
   // Wait for a time at which clk, adc_clk and spi_sclk are all low, so that a clock mux switch makes no rising edge
@@ -1533,6 +1620,7 @@ module gaura_wpmr_tb;
     stop_after_line = NO_LINE;
     forced_overrange = 0;
     spi_write_time = 0;
+    spi_back_to_back = 0;
     cs_high_since = 0;
     sclk_rise_time = 0;
     launch_reported = 0;
@@ -1547,6 +1635,7 @@ module gaura_wpmr_tb;
     plan_aligned = 0;
     plan_edge_floor = 0;
     plan_tolerance_ps = 0;
+    plan_kind = RESET_NONE;
     stop_expected = 0;
     stop_deadline = 0;
     quiet = 1;
@@ -1559,6 +1648,7 @@ module gaura_wpmr_tb;
     start_aligned = 0;
     start_edge_floor = 0;
     start_tolerance_ps = 0;
+    start_kind = RESET_NONE;
     start_resolved = 0;
     start_i0 = -1;
     start_e31 = -1;
@@ -1579,6 +1669,7 @@ module gaura_wpmr_tb;
     run_latency_min = 0;
     run_latency_max = 0;
     restarts_checked = 0;
+    restarts_logged = 0;
     reset_shadow();
 
     // Plusargs
