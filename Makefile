@@ -64,6 +64,9 @@ include flow/stages.mk
 # The project's own checks on the final layout and the RTL
 include tests/checks/checks.mk
 
+# Pad list of the final layout
+include flow/pad_list.mk
+
 # Model, vectors and unit tests
 .PHONY: vectors check-vectors model-test unit
 

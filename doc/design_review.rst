@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 set of cases (S1 to S3) was raised later by reading the plan against the
 requirements, and two more (S4, S5) came from the model and the first
-integration. Every fix below is part of the specification, and the table
+integration. The change of the clock structure after the RTL freeze (the
+divider's own branch, the frozen outline and the SRAM pin placement) was
+reviewed in the same way, on the trial build of its placement and tree
+stages, and gave S6 to S11. Every fix below is part of the specification, and the table
 names the test or run that shows it holds.
 
 .. list-table::
@@ -177,3 +180,58 @@ names the test or run that shows it holds.
        TAPS = 8, and the latency is constant.
      - ``+test=workload`` (latency and spread) and the reset runs (latency
        after each restart).
+   * - S6
+     - With the divider flop on its own branch from the clk pad (1.38 ns at
+       the slow corner) and counted among the flops, the core skew is 1.64 ns
+       in func at the slow corner and 1.76 ns in scan_capture, against 0.6 ns.
+       Back on a leaf at 2.42 ns or later, the clk_div2 registers reach
+       3.76 ns, over the 3.5 ns insertion target, unless the path from the
+       divider to them drops from 1.34 ns to 1.08 ns.
+     - serious
+     - The divider's clock pin is taken as the source of clk_div2 and not as
+       a sink of the clk tree, as a generated clock's sinks are balanced with
+       its master's. The registers on clk_div2 are judged instead, for
+       insertion from the clk pad and for skew against the clk registers.
+       The divider's own paths are timed by sign-off like any clk path (hold
+       +0.27 ns at the fast corner before routing, at its worst endpoint).
+       Cutting the divider-to-register path by 0.26 ns was not tried.
+     - The clock check's clk_div2 rows and the sign-off slack check of
+       run r08; the weaknesses list of the README gives the skew with the
+       divider counted.
+   * - S7
+     - The frozen outline gives 52.1% on the synthesized netlist, but 55.6%
+       once the scan stage has swapped in the scan flops.
+     - minor
+     - None. The outline is frozen, and the specification's 52% is taken on
+       the synthesized netlist, as it was at the freeze. The floorplan check
+       reports both figures.
+     - ``make check-floorplan``.
+   * - S8
+     - The flops that register SRAM outputs are aimed 4 um outside the macro
+       edge, inside the 10 um halo where no rows are left, and land 12.5 to
+       22.6 um from their pins.
+     - minor
+     - None needed. The pins' loads stay well inside their limits, and
+       SRAM-to-flop hold is 1.59 ns at the fast corner in the trial.
+     - The ECO stage's load report per SRAM (FLW-0031) in run r08.
+   * - S9
+     - The route stage puts an antenna diode on every SRAM input before it
+       moves the hold delay cells to the pins, so every such net had three
+       pins and none was moved.
+     - minor
+     - The pin count leaves antenna diodes out.
+     - The route stage's FLW-0030 line in run r08.
+   * - S10
+     - The soft-output mux's clk input found no tree net early enough within
+       400 um of the east edge, and was hung 0.25 ns late, which set the
+       scan_capture skew at 0.590 ns before routing.
+     - minor
+     - The test-mode muxes look for a tree net up to 800 um away.
+     - The clock check's scan_capture rows in run r08.
+   * - S11
+     - The ECO stage took its touched nets from the cells that were new,
+       resized or moved, but unbuffering and pin swaps rewire nets without
+       moving a cell, whose old wires would then be kept.
+     - minor
+     - Every net whose pins changed is routed again as well.
+     - The ECO stage's FLW-0095 and FLW-0096 lines in run r08.

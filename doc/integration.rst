@@ -1,78 +1,68 @@
 Gaura-WPMR integration notes
 ============================
 
-Gaura-WPMR comes in the 64-lead QFN of the previous part and keeps that
-board's pinout. The die has 64 pads, sixteen on each side, built from the
-IHP SG13G2 I/O cells with a 70 um by 70 um bond pad outside each pad cell, a
-corner cell at each corner, I/O fillers between the pads and a seal ring
-around the die. The core runs at 133.33 MHz from the clk pad, takes 12-bit
-samples on the west side and sends 8-bit soft values with a forwarded clock
-on the east side. The die is about 3.31 mm by 2.00 mm. The derivation is in
-the specification's Sizes and margins section, and the floorplan fixes the
-final figure.
+Gaura-WPMR takes 12-bit samples from the analog front end on the west side of
+the die and sends 8-bit soft values with a forwarded clock on the east side.
+The host MAC configures it over SPI from the south side. The die measures
+3306 um by 2000 um, with 64 pads built from the IHP SG13G2 I/O cells, a
+70 um by 70 um bond pad outside each pad cell, a corner cell at each corner
+and a seal ring. It goes into the 64-lead QFN of the previous part and keeps
+that board's pinout.
 
-Pads
-----
+Figures in these notes come from run r06, the layout that is signed off, and
+are marked with the run.
 
-The west and east sides are listed from north to south, and the south and
-north sides from west to east.
+Pads and package
+----------------
 
-========  ==============  ==============  ==============  ==============
-Position  West            East            South           North
-========  ==============  ==============  ==============  ==============
-1         VDD             IOVDD           scan_in[0]      VDD
-2         adc_data[11]    IOVSS           scan_in[1]      VSS
-3         adc_data[10]    out_data[7]     scan_in[2]      IOVDD
-4         adc_data[9]     out_data[6]     scan_en         IOVSS
-5         adc_data[8]     out_data[5]     test_mode       VDD
-6         adc_data[7]     out_data[4]     rst_n           VSS
-7         adc_data[6]     out_valid       clk             IOVDD
-8         adc_clk         out_clk         VDD             IOVSS
-9         adc_ovr         out_sos         spi_sclk        VDD
-10        adc_data[5]     out_data[3]     spi_cs_n        VSS
-11        adc_data[4]     out_data[2]     spi_mosi        IOVDD
-12        adc_data[3]     out_data[1]     spi_miso        IOVSS
-13        adc_data[2]     out_data[0]     irq             VDD
-14        adc_data[1]     IOVDD           scan_out[0]     VSS
-15        adc_data[0]     IOVSS           scan_out[1]     IOVDD
-16        VSS             VSS             scan_out[2]     IOVSS
-========  ==============  ==============  ==============  ==============
+The table "Pads in ring order" in the Gaura-WPMR pad list gives every pad
+with its side, position, instance, kit cell, signal or supply, direction,
+drive or supply domain and bond pad centre. It is written from the final
+database of run r06. Positions count from the north end of the west and east
+sides and from the west end of the south and north sides, and the package
+keeps the same sides and order.
 
-The 40 signal pads and 24 supply pads use these cells:
+======  ==============  =======================================================
+Side    Order           Pads
+======  ==============  =======================================================
+West    north to south  VDD, adc_data[11] to adc_data[6], adc_clk, adc_ovr,
+                        adc_data[5] to adc_data[0], VSS
+East    north to south  IOVDD, IOVSS, out_data[7] to out_data[4], out_valid,
+                        out_clk, out_sos, out_data[3] to out_data[0], IOVDD,
+                        IOVSS, VSS
+South   west to east    scan_in[0] to scan_in[2], scan_en, test_mode, rst_n,
+                        clk, VDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq,
+                        scan_out[0] to scan_out[2]
+North   west to east    VDD, VSS, IOVDD, IOVSS, four times over
+======  ==============  =======================================================
 
-=======================  =====  ===============================================
-Cell                     Count  Pads
-=======================  =====  ===============================================
-sg13g2_IOPadIn           24     clk, rst_n, adc_clk, adc_data, adc_ovr,
-                                spi_sclk, spi_cs_n, spi_mosi, test_mode,
-                                scan_en, scan_in
-sg13g2_IOPadOut16mA      16     out_clk, out_data, out_valid, out_sos,
-                                spi_miso, irq, scan_out
-sg13g2_IOPadVdd          6      VDD
-sg13g2_IOPadVss          6      VSS
-sg13g2_IOPadIOVdd        6      IOVDD
-sg13g2_IOPadIOVss        6      IOVSS
-sg13g2_Corner            4      corners
-=======================  =====  ===============================================
-
-The input pads have no pull resistors, so every input must be driven. No
-output is three-state. spi_miso is driven low while spi_cs_n is high, so it
-must not share a line with another device's output.
+The 24 inputs use sg13g2_IOPadIn and the 16 outputs sg13g2_IOPadOut16mA, which
+drives 16 mA. The inputs have no pull resistors, so you must drive every
+input, test_mode and scan_en included. No output is three-state. spi_miso is
+driven low while spi_cs_n is high, so it must not share a line with another
+device's output.
 
 Supplies
 --------
 
 =============  =======  =====  ===============================================
-Supply         Nominal  Pairs  Use
+Supply         Nominal  Pairs  Feeds
 =============  =======  =====  ===============================================
 VDD, VSS       1.2 V    6      core logic, SRAMs and the core side of the pads
 IOVDD, IOVSS   3.3 V    6      pad drivers and receivers
 =============  =======  =====  ===============================================
 
-Every supply runs around the whole pad ring, so a side without its own pad of
-a supply is fed through its neighbors. Timing is closed at the slow corner
-(core 1.08 V, I/O 3.0 V, 125 C) and the fast corner (core 1.32 V, I/O 3.6 V,
--40 C). Inputs and outputs switch at 3.3 V CMOS levels.
+Every supply runs around the whole pad ring, so a side without a pad of one
+supply is fed through its neighbours. Inputs and outputs switch at 3.3 V CMOS
+levels. Timing is signed off at three corners:
+
+=======  =========  ==========  =============
+Corner   Core       I/O         Temperature
+=======  =========  ==========  =============
+slow     1.08 V     3.0 V       125 C
+typical  1.20 V     3.3 V       25 C
+fast     1.32 V     3.6 V       -40 C
+=======  =========  ==========  =============
 
 Clocks
 ------
@@ -90,56 +80,96 @@ adc_clk must be exactly a quarter of clk in frequency, so both must come from
 one oscillator. Their phase does not matter, because the chip treats adc_clk
 as asynchronous. If the two drift apart, the sample FIFO fills or empties and
 STATUS.OVERFLOW or STATUS.UNDERFLOW is set. out_clk runs without a break from
-the end of rst_n, through every datapath reset. In scan shift the tester drives
-clk at 25 MHz, and adc_clk and spi_sclk are not used.
+the end of rst_n, through every datapath reset.
 
 Port timing
 -----------
 
-Every budget is taken at the pins, against the named clock at its own pin, in
-functional mode. Every output is specified into a board load of 10 pF.
+Every window is taken at the pads, against the named clock at its own pad, in
+functional mode, and every output drives a board load of 10 pF. The slack is
+the worst over the ports of a row in run r06, from the sign-off slack check at
+the corner named.
 
-==================  ============================  =============================
-Ports               Reference                     Budget at the pins
-==================  ============================  =============================
-adc_data[11:0],     rising edge of adc_clk        may change only from 2.0 ns
-adc_ovr                                           to 12.0 ns after an edge, and
-                                                  are captured on the next edge
-out_data[7:0],      rising edge of out_clk        stable from 6.0 ns before to
-out_valid, out_sos                                1.0 ns after each edge
-spi_mosi, spi_cs_n  falling edge of spi_sclk      may change only from 0 to
-                                                  45 ns after it, and are
-                                                  sampled on the next rising
-                                                  edge
-spi_miso            rising edge of spi_sclk       stable from 45 ns before to
-                                                  0 ns after the host's
-                                                  sampling edge
-==================  ============================  =============================
+=================  ======================  ============================  ===========================
+Ports              Reference               Window at the pads            Slack, r06
+=================  ======================  ============================  ===========================
+adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +16.62 ns (slow),
+adc_ovr                                    to 12.0 ns after an edge, so  hold met at every corner
+                                           setup is 18.0 ns and hold
+                                           2.0 ns
+out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  setup +0.586 ns (slow),
+out_valid,                                 1.0 ns after each edge        hold +5.49 ns (slow)
+out_sos
+spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.12 ns (slow),
+spi_cs_n                                   45 ns after it, sampled on    hold met at every corner
+                                           the next rising edge
+spi_miso           spi_sclk rising edge    stable from 45 ns before to   setup +48.1 ns (slow),
+                                           0 ns after the host's         hold +2.18 ns (fast)
+                                           sampling edge
+=================  ======================  ============================  ===========================
+
+The front end holds its data for only 2.0 ns, so adc_clk must reach the
+capture flops within that time. In r06 it arrives there 1.01 ns after the
+adc_clk pad at the slow corner and 0.42 ns after it at the fast corner.
 
 The soft values change on the falling edge of out_clk, and the host samples
-them on its rising edge. The output pads' own Liberty limit is 2.1 pF at the
-slow corner, while their delay tables reach 15 pF, so keep the load on each
-output, trace and receiver together, at or below 15 pF. Into 10 pF an output
-edge takes about 3.75 ns at the slow corner. The SPI frame, the registers and
-the outcome of requests that meet are in the interface description.
+them on the rising edge. The specification's budget leaves about 0.3 ns of
+setup margin at the host, and r06 has 0.586 ns. The output pads' own Liberty
+limit is 2.1 pF at the slow corner, while their delay tables reach 15 pF, so
+keep the load on each output, trace and receiver together, at or below 15 pF.
+
+SPI
+---
+
+The SPI slave uses mode 0 (CPOL 0, CPHA 0), MSB first, at up to 10 MHz.
+spi_cs_n low opens a transfer, and the first byte is the command (bit 7 set
+for a read, bits 6:0 the register address).
+
+=========  ====================================================================
+Transfer   Bits after the command
+=========  ====================================================================
+Write      16 data bits. The register is written at the 24th rising edge of
+           spi_sclk. A transfer cut short before it writes nothing.
+Read       one dummy byte, during which spi_miso is 0, then 16 data bits. The
+           host samples data bit 15 on the 17th rising edge and bit 0 on the
+           32nd.
+=========  ====================================================================
+
+A write takes 2.4 us at 10 MHz and takes effect in the core within 10 clk
+periods of its 24th edge. Hold spi_cs_n high for at least 50 ns between
+transfers. Registers, fields and the outcome of requests that meet are in the
+Gaura-WPMR interface description.
 
 Reset and bring-up
 ------------------
 
 rst_n asserts at once and leaves each clock domain through its own
-synchronizer. Bring the chip up in this order:
+synchronizer. The specification's Resets section gives these minimum lengths:
+
+==============  ===============================================================
+Reset           Minimum length
+==============  ===============================================================
+rst_n low       200 ns, with clk and adc_clk running
+CTRL.DP_RESET   2,450 ns (326.7 clk periods) from the write that sets the bit
+                to the write that clears it
+CTRL.CAP_RESET  2,450 ns (326.7 clk periods, 81.7 adc_clk periods), as for
+                DP_RESET
+spi_cs_n high   50 ns
+==============  ===============================================================
+
+The 2,450 ns of DP_RESET and CAP_RESET is two SPI writes in a row at 10 MHz,
+so any host that sets a bit in one write and clears it in the next meets it.
+Bring the chip up in this order:
 
 #. Drive test_mode and scan_en low, and keep them low in normal operation.
 #. Bring up VDD and IOVDD and start clk and adc_clk.
 #. Hold rst_n low for at least 200 ns with both clocks running, then release
-   it. The output clock starts, and the chip chooses its read phase at the
-   first sample written into the FIFO (STATUS bit 12).
-#. Write CTRL = 0x0001 to hold the datapath in reset.
+   it. out_clk starts, and the chip chooses its read phase at the first sample
+   written into the FIFO (STATUS bit 12).
 #. Write the configuration (MU, SLICE, TRAIN_START, TRAIN_LEN, CONST0 to
-   CONST3, IRQ_EN).
+   CONST3, IRQ_EN). CTRL.DP_RESET is set from rst_n, so the datapath waits.
 #. Write TRAIN_ADDR = 0 and then the 256 training words (32 symbols of 8
-   words) through TRAIN_DATA, whose address advances by one after each
-   write.
+   words) through TRAIN_DATA, whose address advances by one after each write.
 #. Write CTRL = 0x0000. The datapath sweeps its memories for 256 clocks,
    waits for two samples in the FIFO and starts. STATUS.RUNNING is then set,
    and the first value with out_valid high is subchannel 0 of symbol 0, with
@@ -151,40 +181,83 @@ configuration registers and TRAIN keep their contents through both. New MU,
 SLICE and CONST values need no restart, because they are used from the next
 symbol.
 
-Latency and throughput
+Throughput and latency
 ----------------------
 
 The chip takes one sample every 4 clk periods without a stall and sends 32
 soft values every 128 clk periods. Latency runs from the FIFO write of the
 last sample of a symbol, one adc_clk period after the edge that captured it at
-the pins, to the out_clk rising edge at which the host takes subchannel 31 of
-that symbol. Counted from the capturing adc_clk edge, it is 4 clk periods
-longer. It is constant, and the same after every restart by DP_RESET or
-CAP_RESET. A new rst_n can move it by one clk period. The specification bounds
-it at 1,114 clk periods for TAPS = 8. The measured throughput and latency are
-given in the README from the latest run.
+the pads, to the out_clk rising edge at which the host takes subchannel 31 of
+that symbol. It is constant and the same after every restart by DP_RESET or
+CAP_RESET, and a new rst_n can move it by one clk period. The specification
+bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r06
+measured 350.7 clk periods with no spread.
+
+Power and IR drop
+-----------------
+
+The power is an estimate. It is taken at the typical corner with the typical
+parasitics, and its activity comes from a simulation of the workload test on
+the final netlist without cell delays (241.6 us), which counts no glitches.
+
+==========================  ==================
+Power at the workload       r06, estimate
+==========================  ==================
+Clock network               36.2 mW
+Sequential cells            38.2 mW
+Combinational cells         5.5 mW
+SRAMs                       1.0 mW
+Pads                        13.3 mW
+Total                       94.2 mW
+==========================  ==================
+
+Leakage is 0.015 mW of the total. The static IR drop analysis takes the
+core's share (the total less the pads, 80.9 mW) at 1.2 V, fed from the supply
+pads.
+
+==========  ================  ============================
+Rail        IR drop, r06      Limit
+==========  ================  ============================
+VDD         0.26% (3.08 mV)   3%, the specification's
+VSS         0.28% (3.34 mV)   3%, the specification's
+==========  ================  ============================
+
+The highest current density in the grid in r06 is 93.9% of the technology
+limit (VSS on Metal2).
 
 Test modes
 ----------
 
 test_mode high selects the test modes. scan_en high shifts the three scan
-chains, from scan_in[i] to scan_out[i], on clk at up to 25 MHz, and scan_en low
-captures at the functional period. In both modes the adc_clk and spi_sclk
-domains and the soft-output registers run on clk, and rst_n reaches the
-flops without its synchronizers. scan_en high opens every clock gate.
+chains, from scan_in[i] to scan_out[i], on clk at up to 25 MHz, and scan_en
+low captures at the functional period. In both modes the adc_clk and spi_sclk
+domains and the soft-output registers run on clk, and rst_n reaches the flops
+without its synchronizers. adc_clk and spi_sclk are not used.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views of the flat chip from the release run:
+``make handoff`` writes these views of the flat chip into build/handoff from
+the signed-off database and the sign-off run's own extraction, and rebuilds no
+stage of the flow.
 
-==========  ===============================================================
-View        Contents
-==========  ===============================================================
-GDS         layout with pad ring, seal ring and fill
-LEF         outline, pads and obstructions
-Liberty     timing model of the chip's ports
-Netlist     gate-level Verilog with the kit's cells, pads and SRAMs
-SPEF        extracted parasitics of the netlist
-SDC         constraints for func, scan_shift and scan_capture
-==========  ===============================================================
+===================  ============================================================
+View                 Contents
+===================  ============================================================
+GDS                  layout with pad ring, seal ring and fill
+LEF                  abstract with outline, pins and obstructions
+Liberty              timing model of the chip's ports in functional mode, at the
+                     slow, typical and fast corners
+Netlist              gate-level Verilog with the kit's cells, pads and SRAMs,
+                     one file without physical-only cells (filler, decap, tap
+                     and antenna cells, I/O fillers, corners and bond pads) and
+                     one with them
+SPEF                 extracted parasitics, one file for each corner
+SDC                  constraints, one file for each mode (func, scan_shift and
+                     scan_capture)
+Manifest             each view's file, what it covers and its size
+===================  ============================================================
+
+The Liberty models carry no timing arcs for the soft outputs, because their
+clock (clk_div2) is generated inside the chip. Take their window against
+out_clk from the port timing table above.

@@ -14,6 +14,18 @@ The top module is ``gaura_wpmr`` (pads and core) and the core module is
 polyphase section. It is 8 in this implementation. The reference model
 (``model/wpmr_model.py``) accepts any value from 6 to 12.
 
+The RTL holds full throughput for TAPS = 6, 7 and 8 only. Each tree level
+spends TAPS clocks on a word. Level 1 gets a word every 8 clocks, level 2 a
+word for each of its two branches every 16 clocks, and levels 3 to 5 get 16
+words in each 128-clock frame, so no level has time for more than 8 taps.
+Memory does not bind, because L5 holds 16 x TAPS words and L3 and L4 hold
+TAPS - 1 words a branch, all within 256 words up to TAPS = 16. TAPS is set
+only in the generated coefficient package (``model/gen_coef.py --taps``),
+and ``filter_tree`` stops elaboration with an error for any value outside 6
+to 8. The tree's unit testbench, run once by hand with a package and model
+outputs generated for TAPS = 6 and for TAPS = 7, matched the model bit for
+bit. Only TAPS = 8 is synthesized and signed off.
+
 Ports, registers and the SPI frame are defined in the Gaura-WPMR interface
 description. Pads, supplies and board loads are in the Gaura-WPMR integration
 notes.
@@ -206,20 +218,60 @@ are bypassed, and scan_en opens every clock gate.
 Resets
 ------
 
-==============  ===========================================  ==================
+==============  ===========================================  ======================
 Reset           What it clears                               Minimum length
-==============  ===========================================  ==================
-rst_n low       everything; leaves the clk and adc_clk       200 ns, with clk
-                domains through a two-flop synchronizer      and adc_clk running
+==============  ===========================================  ======================
+rst_n low       everything; leaves the clk and adc_clk       200 ns, with clk and
+                domains through a two-flop synchronizer      adc_clk running
                 each, and clears the SPI domain directly
-CTRL.DP_RESET   FIFO read side, tree, equalizer, slicer,     16 clocks (the bit
-                formatter; then the sweep and a restart.     stays set until the
-                Registers keep their values.                 host clears it)
-CTRL.CAP_RESET  capture stage and FIFO write side (through   3 adc_clk periods
-                a synchronizer into adc_clk), and a
-                datapath restart as for DP_RESET
+CTRL.DP_RESET   FIFO read side, tree, equalizer, slicer,     2,450 ns (326.7 clk
+                formatter; then the sweep and a restart.     periods) from the
+                Registers keep their values.                 write that sets the
+                                                             bit to the write that
+                                                             clears it
+CTRL.CAP_RESET  capture stage and FIFO write side (through   2,450 ns (326.7 clk
+                a synchronizer into adc_clk), and a          periods, 81.7 adc_clk
+                datapath restart as for DP_RESET             periods), as for
+                                                             DP_RESET
 spi_cs_n high   SPI bit counter and shift register           50 ns
-==============  ===========================================  ==================
+==============  ===========================================  ======================
+
+DP_RESET and CAP_RESET are bits of CTRL, so each reset lasts from the SPI write
+that sets its bit to the write that clears it, and the host can hold it as
+long as it likes. A write takes effect at its 24th rising edge of spi_sclk, so
+the shortest reset is two writes in a row. At 10 MHz, spi_sclk falls 50 ns
+after the 24th edge of the first write, spi_cs_n can rise at that edge and must
+stay high for 50 ns, the first rising edge of the second write comes half a
+period after spi_cs_n falls, and its 24th edge 23 periods later. That is 24
+spi_sclk periods plus the spi_cs_n high time, 50 + 50 + 50 + 2,300 = 2,450 ns.
+Both writes cross into clk through the same two-flop synchronizer, so the bit
+is set for 326 or 327 clk periods, and for no fewer than 325 if one of the two
+crossings resolves a clock late. The testbench sets and clears the bits with
+two writes at exactly this spacing, one bit alone and both together.
+
+The shortest reset is far longer than anything that it must clear:
+
+========================================  ======================================
+What the reset must clear                 Clocks needed
+========================================  ======================================
+Control state of the FIFO read side,      One clock, because dp_rst is a
+tree, equalizer, slicer and formatter     synchronous clear. It is set one clock
+                                          after the bit and held one clock past
+                                          it.
+Soft-output registers on clk_div2         Two clocks (one clk_div2 period) for
+                                          out_valid to fall.
+CTRL.CAP_RESET into adc_clk               Twelve clocks. The bit must be held
+                                          for one adc_clk period to be sampled
+                                          and two more to pass the synchronizer.
+FIFO write pointer and capture stage      Cleared at the first adc_clk edge that
+                                          sees the synchronized bit.
+Restart after CAP_RESET                   None. The synchronized bit falls 2 to
+                                          3 adc_clk periods after the CTRL bit,
+                                          while the read side keeps discarding
+                                          through the 256-clock sweep, and the
+                                          read pointer reaches the cleared write
+                                          pointer within 15 clocks.
+========================================  ======================================
 
 While the datapath is in reset or in the sweep, out_valid is low, the FIFO
 read side discards every sample by moving its read pointer one word a clock
@@ -262,6 +314,9 @@ The requirement bounds it by 184 clocks plus four clocks per input sample of
 the filter bank's group delay ``D``. ``D`` is taken as half the span of each
 level's filter at that level's input rate, ``D = 31 * (2*TAPS - 1) / 2``
 input samples, 232.5 at TAPS = 8, so the bound is 1,114 clocks.
+
+The Gaura-WPMR latency report gives the measured latency of the first start
+and of each restart, and the clocks that each stage takes.
 
 Floorplan
 ---------
@@ -347,6 +402,19 @@ east pads, and the branches to the out_clk pad and to the registers are kept
 short and alike, because setup at the host has only about 0.3 ns of margin
 (see Timing budgets). The branch to the out_clk pad may be given extra delay
 to move margin from hold to setup.
+
+The divider flop does not hang on the register tree. Its clock comes from the
+clk pad over a branch of its own, a buffer every 250 um north through the
+channel and east along the divider's row, so that it switches about 1.4 ns
+after the pad edge. The divider's clock-to-output, the ``clock_buf``, the
+inverter, the soft-output mux and their small tree add about 1.3 ns, which
+brings the soft-output registers to the flops' arrival window and inside the
+3.5 ns insertion target. The divider's count and scan loads are driven through
+a buffer of their own, so that the flop drives only the ``clock_buf``. Its
+early clock shortens hold on the paths that leave it, which the flow repairs
+as on any other clk path, and the divider's clock pin is not counted among
+the flops of the skew window, because it is the source of clk_div2 rather than
+a sink of the tree.
 
 adc_clk drives a small tree from its west pad to the capture stage and the
 FIFO write side, and spi_sclk a small tree from its south pad to the SPI shift
@@ -441,6 +509,27 @@ Die width                  2,525 um + 2 x (70 + 180 + 70 + 70) um      3,306 um,
 Hold delay cells           7 x 54 + 27 flop-driven SRAM inputs,        6,600 um²,
                            16.33 um² each                              1.0% of cells
 =========================  ==========================================  ==============
+
+The first synthesis fixed the outline, and it was frozen with the RTL. That
+netlist held 0.80 mm² of standard cells, so at 52% the core takes
+(0.80 + 0.70) mm² / 0.52 = 2.89 mm², which is 303 cell rows at the 2,525.76
+um width. The core is placed on the cell grid, 813 sites from the die's west
+edge and 113 rows from its south edge, which centres it between the pad rows.
+These are the stated values that the floorplan script takes and that the
+floorplan check holds the placed design to, so a netlist a few cells larger
+does not move the outline. The starting utilization of each netlist is
+reported against them.
+
+=========================  ==============================  ====================
+Frozen outline             Derivation                      Value (um)
+=========================  ==============================  ====================
+Core width                 5,262 sites of 0.48 um          2,525.76
+Core height                303 rows of 3.78 um             1,145.34
+Core origin                813 sites, 113 rows             (390.24, 427.14)
+Die                        pad ring as derived above       3,306 x 2,000
+Die area                   3,306 um x 2,000 um             6,612,000 um²
+=========================  ==============================  ====================
+
 
 The hold delay cells stay far inside the specification's limit of 8% of the
 cell area. The north and south sides have room for more pads than they carry,

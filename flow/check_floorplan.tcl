@@ -21,24 +21,37 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Starting utilization on the floorplan, before scan and repair
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $floorplan_odb
-set floorplan_block [[$floorplan_db getChip] getBlock]
-set dbu [$floorplan_block getDbUnitsPerMicron]
-set core [$floorplan_block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set cell_area 0.0
-foreach inst [$floorplan_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isCore]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# Give the share of a database's core that its macros and cells take, in percent
+proc core_utilization {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isCore]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
   }
+  set utilization [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
+  odb::dbDatabase_destroy $db
+  return $utilization
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
+
+# Starting utilization on the synthesized netlist, as the outline was sized at the freeze
+set utilization [core_utilization $floorplan_odb]
 check "starting utilization" [expr {$utilization >= 51.0 && $utilization <= 53.0}] \
-  [format "%.1f%% of a %.2f x %.2f um core, target 52%% within a point" $utilization \
-    [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+  [format "%.1f%% of the core, target 52%% within a point" $utilization]
+
+# Report the utilization once the scan flops are in, which the target does not cover
+set scan_odb [file join [file dirname $floorplan_odb] 2_2_scan.odb]
+if {[file exists $scan_odb]} {
+  puts [format "info: utilization with the scan flops %.1f%%" [core_utilization $scan_odb]]
+} else {
+  puts "info: no scan database at $scan_odb, so the utilization with the scan flops is not reported"
+}
 
 # The placed design
 read_db $placed_odb
@@ -515,6 +528,102 @@ for {set i 0} {$i < $count} {incr i} {
 }
 check "TopMetal2 wide-line spacing" [expr {$spacing_errors == 0}] \
   "$spacing_errors pairs closer than 5 um over $count lines"
+
+# Pad list against the placed ring
+set pad_list_file [env_or CHECK_PAD_LIST [file normalize [file join [file dirname [info script]] .. doc pad_list.rst]]]
+set listed {}
+set list_error ""
+if {[catch {open $pad_list_file r} channel]} {
+  set list_error "cannot read $pad_list_file"
+} else {
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set borders [lsearch -all -regexp $lines {^ *=+( +=+)+ *$}]
+  if {[llength $borders] != 3} {
+    set list_error "[llength $borders] table borders in $pad_list_file, expected 3"
+  } else {
+    # Cut each line at the columns of the border
+    set spans [regexp -all -inline -indices {=+} [lindex $lines [lindex $borders 0]]]
+    set columns [llength $spans]
+    set rows {}
+    for {set index [expr {[lindex $borders 0] + 1}]} {$index < [lindex $borders 2]} {incr index} {
+      set line [lindex $lines $index]
+      if {$index == [lindex $borders 1] || [string trim $line] eq ""} {
+        continue
+      }
+      set fields {}
+      for {set column 0} {$column < $columns} {incr column} {
+        set start [lindex $spans $column 0]
+        set end [expr {$column == $columns - 1 ? "end" : [lindex $spans [expr {$column + 1}] 0] - 1}]
+        lappend fields [string trim [string range $line $start $end]]
+      }
+      lappend rows $fields
+    }
+    set header {Side Position Instance Cell {Signal or supply} Direction {Drive or domain} {Bond pad x (um)} {Bond pad y (um)}}
+    if {[lindex $rows 0] ne $header} {
+      set list_error "header reads [lindex $rows 0]"
+    } else {
+      set listed [lrange $rows 1 end]
+    }
+  }
+}
+
+# Read the same fields from the ring, in ring order
+set ring [dict create west {} east {} south {} north {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] && [$master getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
+    set box [$inst getBBox]
+    set side [side_of $inst]
+    dict lappend ring $side [list [expr {$side in {west east} ? -[$box yMin] : [$box xMin]}] $inst]
+  }
+}
+set placed {}
+foreach side {west east south north} {
+  set position 0
+  foreach entry [lsort -integer -index 0 [dict get $ring $side]] {
+    set inst [lindex $entry 1]
+    incr position
+    set signal "no bond pad"
+    set centre {}
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    if {$bond ne "NULL" && [$bond findITerm pad] ne "NULL" && [[$bond findITerm pad] getNet] ne "NULL"} {
+      set net [[$bond findITerm pad] getNet]
+      set ports [$net getBTerms]
+      set signal [expr {[llength $ports] == 1 ? [[lindex $ports 0] getName] : [$net getName]}]
+      set bond_box [$bond getBBox]
+      set centre [list [microns [expr {([$bond_box xMin] + [$bond_box xMax]) / 2.0}]] \
+        [microns [expr {([$bond_box yMin] + [$bond_box yMax]) / 2.0}]]]
+    }
+    lappend placed [list $side $position [$inst getName] [[$inst getMaster] getName] $signal $centre]
+  }
+}
+
+# Compare row by row: side, position, instance, cell, signal and bond pad centre
+set differences {}
+for {set index 0} {$index < max([llength $listed], [llength $placed])} {incr index} {
+  set row [lindex $listed $index]
+  set pad [lindex $placed $index]
+  set equal [expr {[lrange $row 0 4] eq [lrange $pad 0 4]}]
+  if {$equal} {
+    foreach value [lrange $row 7 8] target [lindex $pad 5] {
+      if {![string is double -strict $value] || ![string is double -strict $target] || abs($value - $target) > 0.005} {
+        set equal 0
+      }
+    }
+  }
+  if {!$equal} {
+    lappend differences "row [expr {$index + 1}] lists {[lrange $row 0 4]} at ([join [lrange $row 7 8] {, }]),\
+      ring has {[lrange $pad 0 4]} at ([join [lmap value [lindex $pad 5] {format %.2f $value}] {, }])"
+  }
+}
+if {$list_error ne ""} {
+  check "pad list" 0 $list_error
+} else {
+  check "pad list matches the ring" [expr {[llength $differences] == 0}] \
+    [expr {[llength $differences] ? "[llength $differences] of [llength $placed] rows differ: [join [lrange $differences 0 2] {; }]" \
+      : "[llength $listed] rows of $pad_list_file"}]
+}
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -15,6 +15,14 @@ module filter_tree (
   output logic        hist_last
 );
 
+  // Stop on a tap count that the schedule cannot hold. A level spends TAPS
+  // clocks on each word, level 1 gets a word every 8 clocks and levels 3 to 5
+  // get 16 words in a 128-clock frame, so at most 8 taps fit. The coefficient
+  // generator makes no table for fewer than 6.
+  if (wpmr_coef_pkg::TAPS < 6 || wpmr_coef_pkg::TAPS > 8) begin : g_taps_check
+    $error("wpmr_coef_pkg::TAPS is outside 6 to 8, which the filter tree schedule takes");
+  end
+
   // Pair the input samples
   logic sample_odd;
 
