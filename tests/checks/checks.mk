@@ -10,7 +10,7 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_OUT := build/checks
 
-.PHONY: check-scan check-xprop check-clocks check-layout check-trials
+.PHONY: check-scan check-xprop check-clocks check-layout check-trials clock-report
 
 # Flush every scan chain of the layout's netlist
 check-scan:
@@ -21,10 +21,17 @@ check-scan:
 check-xprop:
 	python3 tests/checks/xprop.py --out $(CHECK_OUT)/xprop
 
-# Insertion, skew, hold cells and the SRAM table, on the sign-off run's parasitics where they are newer than the database
+# Insertion, skew, hold cells and the SRAM table, on the sign-off run's parasitics, which must be newer than the database
 check-clocks:
 	python3 tests/checks/clocks.py --odb $(CHECK_ODB) --spef-dir $(CHECK_SIGNOFF)/parasitics --threads $(THREADS) \
 	  --out $(CHECK_OUT)/clocks
+
+# Write the clock report of a run for the integrator, e.g. make clock-report CLOCK_RUN=r08 CLOCK_COMMIT=1234abc.
+# It lists the clock check's misses, and fails only where it cannot be written.
+clock-report:
+	@test -n "$(CLOCK_RUN)" -a -n "$(CLOCK_COMMIT)" || { echo "clock-report: set CLOCK_RUN and CLOCK_COMMIT"; exit 1; }
+	python3 tests/checks/clocks.py --odb $(CHECK_ODB) --spef-dir $(CHECK_SIGNOFF)/parasitics --threads $(THREADS) \
+	  --out $(CHECK_OUT)/clock_report --report runs/reports/clock_report.rst --run $(CLOCK_RUN) --commit $(CLOCK_COMMIT)
 
 # TopMetal2 spacing in the GDS, and current density from the sign-off run's IR analysis
 check-layout:

@@ -9,8 +9,13 @@ set spef $::env(CHECK_SPEF)
 set out $::env(CHECK_OUT)
 set results [open [file join $out ${mode}_$corner.txt] w]
 
-proc result {key value} {
-  puts $::results "$key $value"
+proc result {args} {
+  puts $::results [join $args " "]
+}
+
+set start [clock seconds]
+proc progress {message} {
+  puts "clocks: $message after [expr {[clock seconds] - $::start}] s"
 }
 
 read_libraries [list $corner]
@@ -39,49 +44,185 @@ result largest_clock_net_sinks $largest
 read_sdc constraints/$mode.sdc
 if {$spef ne ""} {
   read_spef $spef
-  result parasitics "extracted $spef"
-} else {
+  result parasitics extracted [file tail $spef]
+} elseif {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
-  result parasitics "estimated from placement"
+  result parasitics estimated from placement
+} else {
+  utl::error FLW 80 "No parasitics given for $mode at $corner."
 }
 if {!$::clock_tree_built} {
   puts "clocks: no clock tree in $odb ($largest clock pins on one net), so timing uses ideal clocks and the arrivals are those of the unbuffered net"
 }
+report_worst_slack -max
+progress "timing updated"
 
-# Sort the register clock pins by the clock that reaches them
-set arrivals [dict create]
+# List the clocks with their edges in ns
+set edge_times [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  lassign [lmap time [$clock waveform] {expr {$time * 1e9}}] rise fall
+  dict set edge_times "$name ^" $rise
+  dict set edge_times "$name v" $fall
+  result clock $name [format "%.4f %.4f %.4f" [expr {[$clock period] * 1e9}] $rise $fall]
+}
+
+# Read the latest rising arrival at a pin from each clock edge, as {clock edge latency}
+proc rising_arrivals {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach line [split [string trim $text] \n] {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge \
+          rise_min rise_max fall_min fall_max]} {
+      utl::error FLW 81 "Unparsed arrival line at [get_full_name $pin]: $line"
+    }
+    if {$rise_max ne "---:---" && $rise_max ne "---"} {
+      lappend arrivals [list $clock $edge [expr {$rise_max - [dict get $::edge_times "$clock $edge"]}]]
+    }
+  }
+  return $arrivals
+}
+
+# Pick the clock that reaches a pin, its edge and the latency from that edge
+proc clock_of {pin {own_clock ""}} {
+  set arrivals [lsort -real -index 2 [lsearch -all -inline -not -index 0 -exact [rising_arrivals $pin] $own_clock]]
+  if {[llength $arrivals] == 0} {
+    return [list none - 0]
+  }
+  set names [lsort -unique [lmap arrival $arrivals {lindex $arrival 0}]]
+  lassign [lindex $arrivals end] clock edge latency
+  return [list [join $names +] $edge $latency]
+}
+
+# Find the clock pins below a test-mode mux or the soft-output clock, whichever clock reaches them
+set register_pin_names [dict create]
 foreach pin $register_clock_pins {
-  set names [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || [llength $names] == 0} {
-    dict lappend arrivals none [list [get_full_name $pin] 0]
+  dict set register_pin_names [get_full_name $pin] 1
+}
+proc tree_sinks {driver} {
+  set sinks {}
+  set drivers [list $driver]
+  set seen [dict create]
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[dict exists $::register_pin_names [get_full_name $load]]} {
+        lappend sinks [get_full_name $load]
+      } else {
+        lappend drivers {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      }
+    }
+  }
+  return $sinks
+}
+set trees {
+  adc_clk  u_core.u_clkrst.u_adc_clk_mux.u_cell
+  spi_sclk u_core.u_clkrst.u_spi_clk_mux.u_cell
+  clk_div2 u_core.u_clkrst.u_out_clk_mux.u_cell
+}
+set tree_of [dict create]
+
+# Keep the divider flop apart, since it is the source of clk_div2 rather than a sink of the tree
+foreach cell [get_fanin -to [get_pins u_core.u_clkrst.u_div2_buf.u_cell/A] -flat -startpoints_only -only_cells] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+    dict set tree_of [get_full_name $pin] divider
+    puts "clocks: divider flop [get_full_name $pin]"
+  }
+}
+
+foreach {tree driver} $trees {
+  set pins [tree_sinks [get_pins $driver/X]]
+  puts "clocks: $tree tree below $driver, [llength $pins] clock pins"
+  foreach pin $pins {
+    dict set tree_of $pin $tree
+  }
+}
+
+# Write each clock pin with its clock, edge, latency and slew
+set latency_of [dict create]
+set pin_of [dict create]
+foreach pin $register_clock_pins {
+  set name [get_full_name $pin]
+  dict set pin_of $name $pin
+  set tree [expr {[dict exists $tree_of $name] ? [dict get $tree_of $name] : "clk"}]
+  lassign [clock_of $pin] clock edge latency
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  result sink $tree $clock $edge [format "%.4f %.4f" $latency $slew] $name
+  dict set latency_of $name $latency
+}
+
+progress "[llength $register_clock_pins] clock pins read"
+
+# Write the registers that launch into the D input of each soft-output register
+set registers [dict create]
+foreach inst [all_registers -cells] {
+  dict set registers [get_full_name $inst] 1
+}
+proc launching_clock_pins {pins {except ""}} {
+  set launch {}
+  foreach cell [get_fanin -to $pins -flat -startpoints_only -only_cells] {
+    if {[dict exists $::registers [get_full_name $cell]] && [get_full_name $cell] ne $except} {
+      foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+        lappend launch [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $launch]
+}
+dict for {pin tree} $tree_of {
+  if {$tree ne "clk_div2"} {
     continue
   }
-  dict lappend arrivals [join $names +] [list [get_full_name $pin] $arrival]
+  set register [get_cells -of_objects [dict get $pin_of $pin]]
+  set data_pins [lsearch -all -inline -exact -index 1 \
+    [lmap other [get_pins -of_objects $register] {list $other [get_property $other lib_pin_name]}] D]
+  if {[llength $data_pins] != 1} {
+    utl::error FLW 83 "No single D input at $pin."
+  }
+  foreach launch [launching_clock_pins [lindex $data_pins 0 0]] {
+    if {$launch ne $pin} {
+      result launch $tree $pin $launch
+    }
+  }
 }
 
-# Report each clock's sinks, and the earliest and latest arrival among them
-dict for {clock sinks} $arrivals {
-  set sorted [lsort -real -index 1 $sinks]
-  lassign [lindex $sorted 0] early_pin early
-  lassign [lindex $sorted end] late_pin late
-  set sram_count [llength [lsearch -all -regexp $sorted {u_macro/[AB]_CLK}]]
-  puts [format "clocks: %-9s %5d sinks (%d SRAM clock pins), arrival %.3f to %.3f ns" $clock [llength $sorted] $sram_count $early $late]
-  result "sinks $clock" [llength $sorted]
-  result "sram_sinks $clock" $sram_count
-  result "earliest $clock" "$early $early_pin"
-  result "latest $clock" "$late $late_pin"
+# Write the forwarded clock at its pad's core input and at the port
+set pad ""
+set port_pin ""
+foreach pin [get_pins -of_objects [get_nets [[[$block findBTerm out_clk] getNet] getName]]] {
+  if {![string equal -nocase [sta::get_object_type $pin] pin]} {
+    continue
+  }
+  set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+  if {[llength $inputs] == 1} {
+    set pad [get_full_name [lindex $inputs 0]]
+    set port_pin [get_full_name $pin]
+  }
 }
-foreach clock [all_clocks] {
-  result "edges [get_name $clock]" [lmap time [$clock waveform] {expr {$time * 1e9}}]
+if {$pad eq ""} {
+  utl::error FLW 82 "No pad drives out_clk."
 }
+lassign [clock_of [get_pins $pad]] core_clock core_edge core_latency
+lassign [clock_of [get_pins $port_pin] out_clk] port_clock port_edge port_latency
+set port_slew [expr {max([get_property [get_pins $port_pin] slew_max_rise], [get_property [get_pins $port_pin] slew_max_fall])}]
+result port out_clk $core_clock $core_edge [format "%.4f" $core_latency] $port_clock $port_edge \
+  [format "%.4f %.4f" $port_latency $port_slew] $pad $port_pin
+puts [format "clocks: out_clk %.3f ns at %s, %.3f ns at %s" $core_latency $pad $port_latency $port_pin]
 
-# Count the hold cells: repair_timing names its buffers hold*, and every delay cell serves hold
+# Count the hold cells: repair_timing names its buffers hold*, the flow names its fixed delays *_delay, and
+# every other delay cell serves hold too
 if {$mode eq "func"} {
   set cell_area 0.0
-  set hold_area 0.0
-  set hold_count 0
+  set counts [dict create named 0 fixed 0 delay 0]
+  set areas [dict create named 0.0 fixed 0.0 delay 0.0]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -90,23 +231,38 @@ if {$mode eq "func"} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-      set hold_area [expr {$hold_area + $area}]
-      incr hold_count
+    if {[string match hold* [$inst getName]]} {
+      set kind named
+    } elseif {![string match sg13g2_dlygate* [$master getName]]} {
+      continue
+    } elseif {[string match *_delay* [$inst getName]]} {
+      set kind fixed
+    } else {
+      set kind delay
     }
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
   }
-  puts [format "clocks: hold cells %d, %.1f um2 of %.1f um2 standard-cell area" $hold_count $hold_area $cell_area]
-  result hold_cells $hold_count
-  result hold_area_um2 $hold_area
-  result cell_area_um2 $cell_area
+  result cell_area [format "%.2f" $cell_area]
+  foreach kind {named fixed delay} {
+    result hold_cells $kind [dict get $counts $kind] [format "%.2f" [dict get $areas $kind]]
+  }
+  puts [format "clocks: hold cells %d named hold*, %d fixed delays, %d other delay cells, of %.1f um2 cell area" \
+    [dict get $counts named] [dict get $counts fixed] [dict get $counts delay] $cell_area]
 }
 
-# Report each SRAM's clock against the registers around it
-if {$mode eq "func"} {
-  set registers [dict create]
-  foreach inst [all_registers -cells] {
-    dict set registers [get_full_name $inst] 1
+progress "clocks and cells read"
+
+# Write each SRAM's clock pins, the registers around it and the worst paths on each side
+proc worst_path {check args} {
+  set paths [find_timing_paths {*}$args -path_delay $check -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {none none}
   }
+  set path [lindex $paths 0]
+  return [list [format "%.4f" [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
+if {$mode eq "func"} {
   set roles {u_l3 L3 u_l4 L4 u_l5 L5 u_hist HIST u_tape TAPE u_tapo TAPO u_outbuf OUTBUF u_train TRAIN}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -119,39 +275,54 @@ if {$mode eq "func"} {
         set role [dict get $roles $part]
       }
     }
+    result sram $role $name
     set sram [get_cells $name]
     set clock_pins [get_pins -of_objects $sram -filter "is_register_clock"]
-    set clock_arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
-    set inputs [get_pins -of_objects $sram -filter "direction == input"]
+    foreach pin $clock_pins {
+      result sram_pin $role clock [get_full_name $pin]
+    }
+
+    # Sort the inputs into address and controls, and data
+    set address_pins {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {[regexp {^[AB]_(ADDR|MEN|WEN|REN|BM)} $port]} {
+        lappend address_pins $pin
+      } elseif {[regexp {^[AB]_DIN} $port]} {
+        lappend data_pins $pin
+      }
+    }
     set outputs [get_pins -of_objects $sram -filter "direction == output"]
+    foreach {side pins} [list address $address_pins data $data_pins] {
+      foreach launch [launching_clock_pins $pins $name] {
+        result sram_pin $role $side $launch
+      }
+    }
 
-    # Find the launching registers and the worst hold path into the SRAM
-    set launch [lmap cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
-      set cell_name [get_full_name $cell]
-      if {![dict exists $registers $cell_name] || $cell_name eq $name} continue
-      get_property [get_pins -of_objects $cell -filter "is_register_clock"] arrival_max_rise
-    }]
-    set paths [find_timing_paths -to $inputs -path_delay min -group_path_count 1]
-    set hold_in [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    set hold_in_pin [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "none"}]
+    # Find the registers that capture its output
+    foreach cell [get_fanout -from $outputs -flat -endpoints_only -only_cells] {
+      if {[dict exists $registers [get_full_name $cell]] && [get_full_name $cell] ne $name} {
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+          result sram_pin $role capture [get_full_name $pin]
+        }
+      }
+    }
 
-    # Find the capturing registers and the worst hold path out of it
-    set capture [lmap cell [get_fanout -from $outputs -flat -endpoints_only -only_cells] {
-      set cell_name [get_full_name $cell]
-      if {![dict exists $registers $cell_name] || $cell_name eq $name} continue
-      get_property [get_pins -of_objects $cell -filter "is_register_clock"] arrival_max_rise
-    }]
-    set paths [find_timing_paths -from $clock_pins -path_delay min -group_path_count 1]
-    set hold_out [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    set hold_out_pin [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "none"}]
-
-    result "sram $role" [join [list $name \
-      [tcl::mathfunc::min {*}$clock_arrivals] [tcl::mathfunc::max {*}$clock_arrivals] \
-      [llength $launch] [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch] $hold_in $hold_in_pin \
-      [llength $capture] [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] $hold_out $hold_out_pin]]
-    puts [format "clocks: SRAM %-6s clock %.3f ns, hold in %s, hold out %s" $role \
-      [tcl::mathfunc::max {*}$clock_arrivals] $hold_in $hold_out]
+    # Time the worst path into its pins and out of its DOUT pins
+    set slacks {}
+    foreach check {max min} {
+      set worst_in [worst_path $check -to [concat $address_pins $data_pins]]
+      set worst_out [worst_path $check -from $clock_pins]
+      result sram_slack $role $check in {*}$worst_in
+      result sram_slack $role $check out {*}$worst_out
+      lappend slacks [lindex $worst_in 0] [lindex $worst_out 0]
+    }
+    puts [format "clocks: SRAM %-6s clock %.3f ns, setup in %s out %s, hold in %s out %s" $role \
+      [tcl::mathfunc::max {*}[lmap pin $clock_pins {dict get $latency_of [get_full_name $pin]}]] {*}$slacks]
   }
+  progress "SRAMs read"
 }
 
+result end
 close $results

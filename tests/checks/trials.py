@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--chains", default="build/gaura_wpmr/scan_chains.txt")
     parser.add_argument("--out", default="build/checks/trials")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
-    parser.add_argument("--only", nargs="+", choices=["scan", "xprop", "clocks", "layout"])
+    parser.add_argument("--only", nargs="+", choices=["scan", "xprop", "clocks", "clocks-parasitics", "layout"])
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -36,6 +36,9 @@ def main():
         "clocks": ([CHECKS / "clocks.py", "--odb", options.odb, "--late-sram-trial", "--threads", str(options.threads),
                     "--out", out / "clocks"],
                    r"^clocks: MISS hold slack -[0-9.]+ ns into SRAM L3 "),
+        "clocks-parasitics": ([CHECKS / "clocks.py", "--odb", options.odb, "--spef-dir", out / "no_parasitics",
+                               "--threads", str(options.threads), "--out", out / "clocks_parasitics"],
+                              r"^clocks: MISS missing parasitics "),
         "layout": ([CHECKS / "layout.py", "--odb", options.odb, *layout_source, "--trial", "--out", out / "layout"],
                    r"^FAIL check-layout: tm2, current$"),
     }
