@@ -164,53 +164,29 @@ proc router_markers {path} {
   return $count
 }
 
-# Route again the nets that the ECO touched. Every net into a macro or a pad
-# is routed afresh too, because the router reads the pin-access jogs to their
-# off-grid pins back as diagonal wires and stops on them (DRT-1010). Should
-# the router stop or leave markers, every signal net is routed again.
+# Unroute every signal net and route again from the guides. Rerouting only
+# the touched nets and those into the macros and pads (whose off-grid
+# pin-access jogs the router reads back as diagonal wires, DRT-1010) left
+# 422,510 router markers after the first pass in run r08, against 16,422 for
+# a whole route, so the whole route stays. The touched nets are counted for
+# the record.
 proc route_again {touched} {
   set block [ord::get_db_block]
   set round_start [clock seconds]
-  set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set reroute [dict exists $touched [$net getName]]
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isPad]} {
-        set reroute 1
-      }
-    }
-    if {$reroute} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
     }
   }
-  utl::info FLW 95 "[dict size $touched] nets touched; $destroyed routed nets unrouted, with those into the macros and pads."
+  utl::info FLW 95 "[dict size $touched] nets touched; every signal net is routed again."
 
-  # Route the unrouted nets
+  # Route again
   set report [file join $::build_dir 5_eco_drc.rpt]
   file delete -force $report
   global_route -end_incremental -congestion_report_file [file join $::build_dir congestion_eco.rpt]
-  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-  set markers [router_markers $report]
-  utl::info FLW 96 [format "Incremental route: %s, %d router markers, %d s." \
-    [expr {$failed ? "stopped ($message)" : "done"}] $markers [expr {[clock seconds] - $round_start}]]
-
-  # Route every signal net again where that failed
-  if {$failed || $markers > 0} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    file delete -force $report
-    detailed_route -output_drc $report -verbose 1
-    utl::info FLW 97 [format "Full route: %d router markers, %d s." \
-      [router_markers $report] [expr {[clock seconds] - $round_start}]]
-  }
+  detailed_route -output_drc $report -verbose 1
+  utl::info FLW 97 [format "Route: %d router markers, %d s." \
+    [router_markers $report] [expr {[clock seconds] - $round_start}]]
 
   # Repair the antennas that the new routes break
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
