@@ -203,9 +203,14 @@ extract_routes 5_route
 report_slack
 report_macro_pins
 lassign [misses] setup_misses hold_misses test_misses slew_misses
-utl::info FLW 90 "Routed: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit."
+set routed_liberty_misses [llength [liberty_misses]]
+utl::info FLW 90 "Routed: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit, $routed_liberty_misses over a Liberty limit."
 
-if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
+# Repair only where timing or a Liberty limit is missed. The flow's own 1.0 ns
+# slew limit keeps the estimates of the earlier stages honest, and rerouting
+# every net for it alone cost 9 setup endpoints (-0.07 ns) on the r08 build,
+# which had met setup and hold before.
+if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses > 0} {
   # Hold the placed cells where they are
   set before [cell_states]
   foreach inst [$block getInsts] {
@@ -225,10 +230,11 @@ if {$setup_misses + $hold_misses + $test_misses + $slew_misses > 0} {
 
   # Legalize only the new and resized cells. A resized cell keeps its lock,
   # and would overlap its neighbours, so it is freed first.
+  set cells_before [lindex $before 0]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
     }
   }
