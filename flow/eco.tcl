@@ -204,13 +204,46 @@ report_slack
 report_macro_pins
 lassign [misses] setup_misses hold_misses test_misses slew_misses
 set routed_liberty_misses [llength [liberty_misses]]
+
+# Find the clk register pins that a soft-output register drives, directly or
+# through buffers, which are scan inputs. The divider's branch brings clk_div2 to the clk
+# registers' arrival, and the flow's repairs do not time clk_div2 paths, so
+# sign-off found -0.013 ns of hold at the fast corner into stage_sos's scan
+# input on the r08 build. Each such pin gets a delay cell.
+set registers [dict create]
+foreach cell [get_cells [all_registers]] {
+  dict set registers [get_full_name $cell] 1
+}
+set divided_registers [lmap cell [get_cells [all_registers -clock clk_div2]] {get_full_name $cell}]
+proc register_loads {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $::registers [get_full_name $cell]]} {
+      lappend found [get_full_name $pin]
+    } elseif {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend found {*}[register_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $found
+}
+set divided_loads {}
+foreach name $divided_registers {
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach pin [register_loads [get_nets -of_objects $outputs]] {
+    if {[get_full_name [get_cells -of_objects [get_pins $pin]]] ni $divided_registers} {
+      lappend divided_loads $pin
+    }
+  }
+}
+utl::info FLW 99 "[llength $divided_loads] clk register pins driven by the soft-output registers: [join $divided_loads {, }]"
 utl::info FLW 90 "Routed: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit, $routed_liberty_misses over a Liberty limit."
 
 # Repair only where timing or a Liberty limit is missed. The flow's own 1.0 ns
 # slew limit keeps the estimates of the earlier stages honest, and rerouting
 # every net for it alone cost 9 setup endpoints (-0.07 ns) on the r08 build,
 # which had met setup and hold before.
-if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses > 0} {
+if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses + [llength $divided_loads] > 0} {
   # Hold the placed cells where they are
   set before [cell_states]
   foreach inst [$block getInsts] {
@@ -220,13 +253,22 @@ if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses > 0} {
   }
   global_route -start_incremental
 
-  # Repair on the extracted wires
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-  set_case_analysis 1 [get_ports test_mode]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-  set_case_analysis 0 [get_ports test_mode]
+  # Delay the scan inputs found above
+  foreach name $divided_loads {
+    set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set_dont_touch [insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -buffer_name ${plain}_delay -net_name ${plain}_delayed]
+  }
+
+  # Repair on the extracted wires, where anything is missed
+  if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses > 0} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    set_case_analysis 0 [get_ports test_mode]
+  }
 
   # Legalize only the new and resized cells. A resized cell keeps its lock,
   # and would overlap its neighbours, so it is freed first.
