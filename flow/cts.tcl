@@ -318,6 +318,25 @@ foreach iterm $sram_clock_pins {
   utl::info FLW 55 [format "%s at %.3f ns" [iterm_name $iterm] [arrival [iterm_name $iterm]]]
 }
 
+# Bring the divider to 1.1 ns before the mean flop arrival, one buffer at a
+# time. In scan shift its flop drives the out_clk port, so sign-off counts it
+# among the port registers, whose clock may lie at most 1.2 ns from the mean;
+# on the branch alone it came 1.49 ns early in run r08. Later still would
+# take the clk_div2 registers, 1.34 ns behind it, towards the 3.5 ns target
+# (3.36 ns with the divider at 2.02 ns in a trial of this stage).
+set divider_name [get_full_name [get_cells -of_objects [get_pins [iterm_name $divider_clock]]]]
+set divider_target [expr {$flop_mean - 1.1}]
+for {set index 1} {$index <= 8 && [arrival $divider_name/CLK] < $divider_target} {incr index} {
+  lassign [$divider getLocation] x y
+  set buffer [insert_buffer -load_pins [get_pins $divider_name/CLK] -buffer_cell sg13g2_buf_2 \
+    -buffer_name clk_divider_delay -net_name clk_divider_delayed \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+utl::info FLW 67 [format "Divider clock at %.3f ns after %d buffers, target %.3f ns" \
+  [arrival $divider_name/CLK] [expr {$index - 1}] $divider_target]
+
 # Delay the forwarded clock by one delay cell ahead of the out_clk pad. The
 # soft outputs then gain about 0.9 ns of setup at the host for the same loss
 # of hold, of which they have about 6 ns.
