@@ -9,8 +9,9 @@ The host MAC configures it over SPI from the south side. The die measures
 and a seal ring. It goes into the 64-lead QFN of the previous part and keeps
 that board's pinout.
 
-Figures in these notes come from run r06, the layout that is signed off, and
-are marked with the run.
+Figures in these notes come from run r08, the latest layout, and from run
+r06, the last layout that passed the whole sign-off, and each is marked with
+its run. The README says what is still open on r08.
 
 Pads and package
 ----------------
@@ -88,7 +89,8 @@ Port timing
 Every window is taken at the pads, against the named clock at its own pad, in
 functional mode, and every output drives a board load of 10 pF. The slack is
 the worst over the ports of a row in run r06, from the sign-off slack check at
-the corner named.
+the corner named. In r08 the soft outputs read setup +0.642 ns and hold
++5.568 ns at the slow corner.
 
 =================  ======================  ============================  ===========================
 Ports              Reference               Window at the pads            Slack, r06
@@ -190,8 +192,9 @@ last sample of a symbol, one adc_clk period after the edge that captured it at
 the pads, to the out_clk rising edge at which the host takes subchannel 31 of
 that symbol. It is constant and the same after every restart by DP_RESET or
 CAP_RESET, and a new rst_n can move it by one clk period. The specification
-bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r06
-measured 350.7 clk periods with no spread.
+bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r08
+measured 350.73 clk periods with no spread, and the latency report gives the
+figure of every restart and where the clock periods go.
 
 Power and IR drop
 -----------------
@@ -212,14 +215,14 @@ Total                       94.2 mW
 ==========================  ==================
 
 Leakage is 0.015 mW of the total. The static IR drop analysis takes the
-core's share (the total less the pads, 80.9 mW) at 1.2 V, fed from the supply
-pads.
+core's share (the total less the pads, 80.9 mW in r06 and 81.1 mW in r08)
+at 1.2 V, fed from the supply pads.
 
 ==========  ================  ============================
-Rail        IR drop, r06      Limit
+Rail        IR drop, r08      Limit
 ==========  ================  ============================
-VDD         0.26% (3.08 mV)   3%, the specification's
-VSS         0.28% (3.34 mV)   3%, the specification's
+VDD         0.35% (4.18 mV)   3%, the specification's
+VSS         0.27% (3.30 mV)   3%, the specification's
 ==========  ================  ============================
 
 The highest current density in the grid in r06 is 93.9% of the technology
