@@ -233,5 +233,7 @@ names the test or run that shows it holds.
        resized or moved, but unbuffering and pin swaps rewire nets without
        moving a cell, whose old wires would then be kept.
      - minor
-     - Every net whose pins changed is routed again as well.
-     - The ECO stage's FLW-0095 and FLW-0096 lines in run r08.
+     - Every net whose pins changed is counted as touched. Since run r08 the
+       ECO stage reroutes every signal net when it acts, which makes the set
+       matter only for its report.
+     - The ECO stage's FLW-0095 line in run r08.

@@ -1,10 +1,10 @@
-.. Written by tests/checks/clocks.py (make clock-report) from run r06, commit a6cd0d5.
+.. Written by tests/checks/clocks.py (make clock-report) from run r08, commit cd6bb51.
 
 =====================
-Clock report, run r06
+Clock report, run r08
 =====================
 
-This report was written by tests/checks/clocks.py from the final database of run r06 (commit a6cd0d5,
+This report was written by tests/checks/clocks.py from the final database of run r08 (commit cd6bb51,
 6_final.odb) and the parasitics of its sign-off run (fast_1p32V_m40C.spef, slow_1p08V_125C.spef). OpenROAD
 26Q2 timed each mode with constraints/func.sdc or constraints/scan_capture.sdc, one corner a session, at the
 slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the constraints' 5% derate. Regenerate
@@ -23,13 +23,7 @@ The check judges these limits of the specification:
 * hold cells under 8.0% of the standard-cell area
 * hold slack of at least 0 ns into and out of every SRAM at the fast corner
 
-The check fails with 5 misses:
-
-* clk_div2 register insertion 4.403 ns in func at slow
-* clk_div2 register skew 1.630 ns against the clk registers that launch into them in func at slow
-* out_clk insertion 4.892 ns at u_pad_out_clk.u_cell/c2p in func at slow
-* clk_div2 register skew 0.626 ns against the clk registers that launch into them in func at fast
-* out_clk insertion 4.892 ns at u_pad_out_clk.u_cell/c2p in scan_capture at slow
+The check passes.
 
 Insertion and skew
 ------------------
@@ -43,26 +37,26 @@ arrival at the pad pin of the port, after the output pad into 10 pF.
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 Mode          Corner  Clock     From               Sinks           Earliest (ns)  Insertion (ns)  Skew (ns)  Worst pin slew (ns)
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
-func          slow    clk       clk pad            6838 (15 SRAM)  2.359          2.847           0.488      0.177
-func          slow    adc_clk   adc_clk pad        145             1.054          1.071           0.016      0.038
-func          slow    spi_sclk  spi_sclk pad       50              1.104          1.135           0.031      0.044
-func          slow    clk_div2  clk pad, divider   10              4.401          4.403           0.001      0.031
-func          slow    out_clk   clk pad, divider   port            9.608          9.608           n/a        3.749
-func          fast    clk       clk pad            6838 (15 SRAM)  1.046          1.276           0.229      0.105
-func          fast    adc_clk   adc_clk pad        145             0.434          0.445           0.011      0.017
-func          fast    spi_sclk  spi_sclk pad       50              0.459          0.490           0.032      0.021
-func          fast    clk_div2  clk pad, divider   10              1.854          1.854           0.000      0.014
-func          fast    out_clk   clk pad, divider   port            4.054          4.054           n/a        1.730
-scan_capture  slow    clk       clk pad            7043 (15 SRAM)  2.359          2.847           0.488      0.177
-scan_capture  slow    adc_clk   clk pad, test mux  145             2.635          2.651           0.016      0.038
-scan_capture  slow    spi_sclk  clk pad, test mux  50              2.638          2.668           0.031      0.044
-scan_capture  slow    clk_div2  clk pad, test mux  10              2.728          2.729           0.001      0.031
-scan_capture  slow    out_clk   clk pad, divider   port            9.608          9.608           n/a        3.749
-scan_capture  fast    clk       clk pad            7043 (15 SRAM)  1.046          1.276           0.229      0.105
-scan_capture  fast    adc_clk   clk pad, test mux  145             1.145          1.155           0.011      0.017
-scan_capture  fast    spi_sclk  clk pad, test mux  50              1.146          1.177           0.032      0.021
-scan_capture  fast    clk_div2  clk pad, test mux  10              1.197          1.197           0.000      0.014
-scan_capture  fast    out_clk   clk pad, divider   port            4.054          4.054           n/a        1.730
+func          slow    clk       clk pad            6838 (15 SRAM)  2.483          2.929           0.446      0.169
+func          slow    adc_clk   adc_clk pad        145             1.084          1.103           0.020      0.038
+func          slow    spi_sclk  spi_sclk pad       50              1.224          1.244           0.020      0.042
+func          slow    clk_div2  clk pad, divider   10              2.643          2.662           0.019      0.049
+func          slow    out_clk   clk pad, divider   port            7.763          7.763           n/a        3.749
+func          fast    clk       clk pad            6838 (15 SRAM)  1.089          1.298           0.210      0.097
+func          fast    adc_clk   adc_clk pad        145             0.442          0.455           0.013      0.017
+func          fast    spi_sclk  spi_sclk pad       50              0.510          0.531           0.021      0.019
+func          fast    clk_div2  clk pad, divider   10              1.107          1.116           0.009      0.022
+func          fast    out_clk   clk pad, divider   port            3.273          3.273           n/a        1.730
+scan_capture  slow    clk       clk pad            7043 (15 SRAM)  2.483          2.929           0.446      0.169
+scan_capture  slow    adc_clk   clk pad, test mux  145             2.750          2.770           0.019      0.038
+scan_capture  slow    spi_sclk  clk pad, test mux  50              2.707          2.728           0.020      0.042
+scan_capture  slow    clk_div2  clk pad, test mux  10              2.841          2.860           0.019      0.049
+scan_capture  slow    out_clk   clk pad, divider   port            7.763          7.763           n/a        3.749
+scan_capture  fast    clk       clk pad            7043 (15 SRAM)  1.089          1.298           0.210      0.097
+scan_capture  fast    adc_clk   clk pad, test mux  145             1.195          1.208           0.013      0.017
+scan_capture  fast    spi_sclk  clk pad, test mux  50              1.179          1.199           0.020      0.019
+scan_capture  fast    clk_div2  clk pad, test mux  10              1.252          1.261           0.009      0.022
+scan_capture  fast    out_clk   clk pad, divider   port            3.273          3.273           n/a        1.730
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 
 Divided clock
@@ -74,10 +68,10 @@ largest difference between one of them and a clk register that launches into its
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 Mode          Corner  Divider flop (ns)  Registers on   Registers (ns)  Launching registers (ns)  Skew (ns)  out_clk at pad input (ns)  out_clk at port (ns)
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
-func          slow    2.727              clk_div2 fall  4.401 to 4.403  10, 2.773 to 2.782        1.630      4.892                      9.608
-func          fast    1.197              clk_div2 fall  1.854 to 1.854  10, 1.229 to 1.232        0.626      2.062                      4.054
-scan_capture  slow    2.727              clk rise       2.728 to 2.729  10, 2.773 to 2.782        0.053      4.892                      9.608
-scan_capture  fast    1.197              clk rise       1.197 to 1.197  10, 1.229 to 1.232        0.035      2.062                      4.054
+func          slow    1.240              clk_div2 fall  2.643 to 2.662  10, 2.837 to 2.894        0.251      3.048                      7.763
+func          fast    0.550              clk_div2 fall  1.107 to 1.116  10, 1.261 to 1.298        0.190      1.282                      3.273
+scan_capture  slow    1.240              clk rise       2.841 to 2.860  10, 2.837 to 2.894        0.053      3.048                      7.763
+scan_capture  fast    0.550              clk rise       1.252 to 1.261  10, 1.261 to 1.298        0.046      1.282                      3.273
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 
 Hold cells
@@ -91,11 +85,11 @@ one at out_clk moves margin between setup and hold at the host.
 =============================  =====  ==========  ==================
 Cells                          Count  Area (um2)  Share of cell area
 =============================  =====  ==========  ==================
-hold\* from repair_timing      347    5659        0.52%
-\*_delay from the clock stage  101    1649        0.15%
+hold\* from repair_timing      394    6434        0.59%
+\*_delay from the clock stage  61     996         0.09%
 other delay cells              0      0           0.00%
-all hold cells                 448    7308        0.67%
-standard cells                        1087649     100%
+all hold cells                 455    7430        0.68%
+standard cells                        1093688     100%
 =============================  =====  ==========  ==================
 
 SRAM boundaries
@@ -108,32 +102,32 @@ and hold at the fast corner.
 
 Setup slack at the slow corner, parasitics extracted slow_1p08V_125C.spef:
 
-======  ===============  =============================  ==========================  ==================  ===========================  =======================
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)       DOUT capture: n, clock (ns)  Setup out (ns)
-======  ===============  =============================  ==========================  ==================  ===========================  =======================
-L3      2.359 to 2.360   23, 2.646 to 2.736             33, 2.643 to 2.733          +2.817 (B_MEN)      32, 2.643 to 2.689           +1.445 (ram_word[31])
-L4      2.373            24, 2.665 to 2.736             33, 2.639 to 2.733          +3.111 (B_MEN)      32, 2.658 to 2.684           +1.551 (ram_word[0])
-L5      2.386            25, 2.696 to 2.736             33, 2.679 to 2.733          +2.842 (B_MEN)      32, 2.678 to 2.714           +1.547 (ram_word[31])
-HIST    2.383            25, 2.685 to 2.736             33, 2.678 to 2.733          +2.547 (B_MEN)      32, 2.679 to 2.714           +1.042 (hist_data[7])
-TAPE    2.433 to 2.462   25, 2.704 to 2.752             65, 2.733 to 2.764          +2.120 (B_MEN)      32, 2.741 to 2.764           +1.528 (tap_even[7])
-TAPO    2.404            25, 2.704 to 2.752             67, 2.695 to 2.760          +2.399 (B_DIN[29])  32, 2.695 to 2.760           +1.575 (tap_odd[27])
-OUTBUF  2.447 to 2.448   9, 2.778 to 2.806              9, 2.778 to 2.811           +5.613 (A_MEN)      9, 2.772 to 2.774            +1.341 (read_word[7])
-TRAIN   2.485            10, 2.703 to 2.796             16, 2.707 to 2.744          +5.132 (A_REN)      16, 2.705 to 2.724           +1.734 (train_word[11])
-======  ===============  =============================  ==========================  ==================  ===========================  =======================
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
+L3      2.503 to 2.503   23, 2.787 to 2.812             33, 2.788 to 2.824          +2.606 (B_MEN)      32, 2.784 to 2.826           +1.574 (ram_word[31])
+L4      2.491            24, 2.787 to 2.802             33, 2.788 to 2.809          +2.827 (B_MEN)      32, 2.800 to 2.815           +1.603 (ram_word[26])
+L5      2.490            25, 2.787 to 2.815             33, 2.774 to 2.816          +2.308 (B_MEN)      32, 2.775 to 2.810           +1.534 (ram_word[29])
+HIST    2.514            25, 2.782 to 2.857             33, 2.773 to 2.808          +2.544 (B_MEN)      32, 2.659 to 2.857           +1.400 (hist_data[18])
+TAPE    2.483 to 2.510   25, 2.787 to 2.814             65, 2.769 to 2.805          +1.929 (B_DIN[5])   32, 2.769 to 2.803           +1.559 (tap_even[2])
+TAPO    2.491            25, 2.787 to 2.814             67, 2.788 to 2.830          +2.160 (B_DIN[27])  32, 2.791 to 2.830           +1.597 (tap_odd[17])
+OUTBUF  2.533 to 2.534   9, 2.842 to 2.844              9, 2.842 to 2.891           +5.645 (B_MEN)      9, 2.722 to 2.880            +1.542 (read_word[6])
+TRAIN   2.530            10, 2.786 to 2.863             16, 2.877 to 2.929          +5.344 (A_WEN)      16, 2.784 to 2.833           +1.777 (train_word[4])
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
 
 Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
 
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Hold in (ns)        DOUT capture: n, clock (ns)  Hold out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
-L3      1.046            23, 1.167 to 1.218             33, 1.159 to 1.217          +0.055 (B_DIN[31])  32, 1.159 to 1.197           +1.695 (ram_word[17])
-L4      1.051            24, 1.171 to 1.218             33, 1.163 to 1.217          +0.046 (B_DIN[16])  32, 1.168 to 1.190           +1.695 (ram_word[21])
-L5      1.050            25, 1.185 to 1.218             33, 1.177 to 1.217          +0.056 (B_DIN[26])  32, 1.175 to 1.201           +1.649 (ram_word[24])
-HIST    1.054            25, 1.181 to 1.218             33, 1.172 to 1.217          +0.097 (B_DIN[29])  32, 1.171 to 1.200           +1.671 (hist_data[29])
-TAPE    1.069 to 1.082   25, 1.196 to 1.218             65, 1.198 to 1.224          +0.090 (B_DIN[0])   32, 1.198 to 1.224           +1.692 (tap_even[28])
-TAPO    1.062            25, 1.196 to 1.218             67, 1.184 to 1.218          +0.036 (B_DIN[0])   32, 1.184 to 1.213           +1.670 (tap_odd[31])
-OUTBUF  1.081 to 1.082   9, 1.230 to 1.246              9, 1.231 to 1.248           +0.155 (A_DIN[8])   9, 1.230 to 1.233            +1.695 (read_word[0])
-TRAIN   1.103            10, 1.187 to 1.224             16, 1.177 to 1.204          +0.114 (A_ADDR[2])  16, 1.196 to 1.201           +1.651 (train_word[8])
+L3      1.101            23, 1.223 to 1.238             33, 1.218 to 1.244          +0.006 (B_DIN[4])   32, 1.222 to 1.243           +1.696 (ram_word[25])
+L4      1.094            24, 1.224 to 1.236             33, 1.217 to 1.241          +0.041 (B_DIN[26])  32, 1.224 to 1.245           +1.684 (ram_word[3])
+L5      1.094            25, 1.225 to 1.241             33, 1.209 to 1.242          +0.029 (B_DIN[26])  32, 1.213 to 1.236           +1.658 (ram_word[27])
+HIST    1.109            25, 1.228 to 1.270             33, 1.221 to 1.246          +0.090 (B_ADDR[5])  32, 1.180 to 1.270           +1.668 (hist_data[25])
+TAPE    1.093 to 1.106   25, 1.231 to 1.249             65, 1.212 to 1.237          +0.079 (B_DIN[31])  32, 1.212 to 1.236           +1.695 (tap_even[1])
+TAPO    1.108            25, 1.231 to 1.249             67, 1.228 to 1.253          +0.065 (B_DIN[3])   32, 1.230 to 1.253           +1.678 (tap_odd[29])
+OUTBUF  1.124 to 1.125   9, 1.266 to 1.268              9, 1.266 to 1.295           +0.152 (A_DIN[8])   9, 1.205 to 1.280            +1.687 (read_word[8])
+TRAIN   1.123            10, 1.236 to 1.262             16, 1.254 to 1.290          +0.103 (A_REN)      16, 1.232 to 1.248           +1.624 (train_word[9])
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 
 Not covered

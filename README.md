@@ -93,8 +93,10 @@ with `--record`, the scan shift, four-state, floorplan, clock and layout
 checks, and the stricter antenna deck by hand. What was not run: a whole
 sign-off of a layout built with the clock stage of commit 70e236e and the
 ECO stage of commit c20df73 together, and `make handoff` on such a layout.
-`make handoff` was run on the r08 layout, and `make handoff-check` on
-the views, as described under Hand-off.
+`make handoff` was run on the r08 layout, and `make handoff-check` read the
+views back and passed: OpenSTA on the physical netlist with the shipped SDC
+and SPEF gave sign-off's worst setup and hold slack in all nine mode and
+corner pairs to within 1 fs, and the LEF's size and pins equal the GDS's.
 
 ## RTL freeze
 
