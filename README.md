@@ -59,7 +59,7 @@ judges and fails there.
 | Setup, slow corner, every mode | 0 ns | +0.425 ns (func and scan_capture), +29.49 ns (scan_shift) | r08 |
 | Hold, every corner and mode | 0 ns | **-0.013 ns** (func, fast); +0.006 ns elsewhere; +0.0078 ns with the ECO's delay cells | r08 |
 | Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.642 ns, hold +5.568 ns (slow) | r08 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.446 ns slow, 0.210 ns fast; clk_div2 registers 0.251 ns against the clk registers that launch into them | r08 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.446 ns slow, 0.210 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.251 ns against the clk registers that launch into them | r08 |
 | Port skew (sign-off's bar) | 1.2 ns | **1.489 ns** (scan_shift, slow, the divider) | r08 |
 | Insertion delay from the pad | 3.5 ns | 2.929 ns slow, 1.298 ns fast; clk_div2 registers 2.662 ns (r06: 4.403 ns); out_clk at its pad input 3.048 ns | r08 |
 | Hold buffers | under 8% of cell area | 0.68% (455 cells) | r08 |
@@ -87,7 +87,7 @@ integration notes. `make release` runs the whole sign-off with the release
 bars after the rebuild, and the project's own checks.
 
 It is not signed off. The release run was not made, because the sign-off run
-of r08 left the two items above, and `--release` fails on any open item. What
+of r08 left the three items above, and `--release` fails on any open item. What
 was run on r08: the rebuild from a clean checkout, the whole sign-off run
 with `--record`, the scan shift, four-state, floorplan, clock and layout
 checks, and the stricter antenna deck by hand. What was not run: a whole
