@@ -112,6 +112,20 @@ def fill(region, number, width, height, row_step, column_step, footprint=None, n
     return remaining
 
 
+# Drop the squares that meet across a corner of the keep-out, where two
+# parts of the fill area touch at a point and each part is filled on its own grid
+def drop_close(number, space):
+    shapes = chip.shapes(layer(number, 22))
+    squares = pya.Region(shapes)
+    close = squares.space_check(round(space / layout.dbu)).polygons()
+    if close.is_empty():
+        return
+    kept = squares.not_interacting(close)
+    log(f"layer {number}: {squares.count() - kept.count()} squares dropped for spacing")
+    shapes.clear()
+    shapes.insert(kept)
+
+
 # Fill Activ and GatPoly only outside every cell, as the kit's pattern does
 front_keepout = every_cell.sized(1500) + pad_ring.sized(2000)
 front_area = fill_area - front_keepout
@@ -135,23 +149,15 @@ for number, sizes, distance in (
     left = fill_area - keepout
     for size in sizes:
         left = fill(left, number, size, size, (size + distance, 0), (0, size + distance), margin=distance)
-
-    # Drop the squares that meet across a corner of the keep-out, where two
-    # parts of the fill area touch at a point
-    shapes = chip.shapes(layer(number, 22))
-    squares = pya.Region(shapes)
-    close = squares.space_check(round(FILL_SPACE_UM / layout.dbu)).polygons()
-    if not close.is_empty():
-        kept = squares.not_interacting(close)
-        log(f"layer {number}: {squares.count() - kept.count()} squares dropped for spacing")
-        shapes.clear()
-        shapes.insert(kept)
+    drop_close(number, FILL_SPACE_UM)
     log(f"layer {number} filled")
 
 # Fill TopMetal1 and TopMetal2 with the kit's 5 x 10 um pattern
+TOP_FILL_SPACE_UM = 3.0
 for number in (126, 134):
     keepout = drawn(number).sized(3000).merged() + pad_ring.sized(3000)
     fill(fill_area - keepout, number, 5.0, 10.0, (8.05, 0), (0, 13.05))
+    drop_close(number, TOP_FILL_SPACE_UM)
     log(f"layer {number} filled")
 
 layout.write(out)  # noqa: F821
