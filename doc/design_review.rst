@@ -8,7 +8,8 @@ requirements, and two more (S4, S5) came from the model and the first
 integration. The change of the clock structure after the RTL freeze (the
 divider's own branch, the frozen outline and the SRAM pin placement) was
 reviewed in the same way, on the trial build of its placement and tree
-stages, and gave S6 to S11. Every fix below is part of the specification, and the table
+stages, and gave S6 to S11. The whole sign-off run of r08 then showed two
+cases of that structure that the trial had not (S12, S13). Every fix below is part of the specification, and the table
 names the test or run that shows it holds.
 
 .. list-table::
@@ -237,3 +238,27 @@ names the test or run that shows it holds.
        ECO stage reroutes every signal net when it acts, which makes the set
        matter only for its report.
      - The ECO stage's FLW-0095 line in run r08.
+   * - S12
+     - In scan_shift the divider flop drives the out_clk port as data, so
+       sign-off counts it among the port registers. On its own branch it was
+       clocked at 1.181 ns against a mean of 2.67 ns, a port skew of
+       1.489 ns against 1.2 ns.
+     - serious
+     - The clock stage adds sg13g2_buf_2 cells ahead of the divider's clock
+       pin until it lies 1.1 ns before the mean flop arrival. The clk_div2
+       registers then come to 3.24 to 3.26 ns on the flow's estimates, under
+       the 3.5 ns insertion target.
+     - Sign-off's port_skew items and the clock check's clk_div2 rows in
+       run r09.
+   * - S13
+     - With the clk_div2 registers brought to the clk registers' arrival,
+       the path from the soft-output register out_data[6] into the scan
+       input of stage_sos missed hold by 0.013 ns at the fast corner. The
+       flow's hold repair does not time clk_div2 paths, because with two
+       corners loaded a generated clock's latency mixes them.
+     - serious
+     - The ECO stage puts a delay cell on each clk register pin that a
+       soft-output register drives, directly or through buffers (four scan
+       inputs).
+     - Sign-off's hold items at the fast corner in run r09, and the ECO
+       stage's FLW-0099 line.

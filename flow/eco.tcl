@@ -237,13 +237,23 @@ foreach name $divided_registers {
   }
 }
 utl::info FLW 99 "[llength $divided_loads] clk register pins driven by the soft-output registers: [join $divided_loads {, }]"
+
+# Find the clock stage's delay cell ahead of the out_clk pad
+set out_clk_net [get_nets -of_objects [get_pins u_pad_out_clk.u_cell/c2p]]
+set out_clk_driver [get_pins -of_objects $out_clk_net -filter "direction == output"]
+set out_clk_cell [$block findInst [get_full_name [get_cells -of_objects $out_clk_driver]]]
+set out_clk_master [[$out_clk_cell getMaster] getName]
+if {$out_clk_master ni {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}} {
+  utl::error FLW 102 "The out_clk pad is driven by [$out_clk_cell getName] ($out_clk_master), not by the clock stage's delay cell."
+}
 utl::info FLW 90 "Routed: $setup_misses setup, $hold_misses hold and $test_misses test-mode hold endpoints miss, $slew_misses pins over their slew limit, $routed_liberty_misses over a Liberty limit."
 
 # Repair only where timing or a Liberty limit is missed. The flow's own 1.0 ns
 # slew limit keeps the estimates of the earlier stages honest, and rerouting
 # every net for it alone cost 9 setup endpoints (-0.07 ns) on the r08 build,
 # which had met setup and hold before.
-if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses + [llength $divided_loads] > 0} {
+set out_clk_long [expr {$out_clk_master eq "sg13g2_dlygate4sd3_1"}]
+if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses + [llength $divided_loads] + $out_clk_long > 0} {
   # Hold the placed cells where they are
   set before [cell_states]
   foreach inst [$block getInsts] {
@@ -258,6 +268,17 @@ if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses + [llen
     set plain [regsub -all {[^A-Za-z0-9_]+} $name _]
     set_dont_touch [insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_dlygate4sd3_1 \
       -buffer_name ${plain}_delay -net_name ${plain}_delayed]
+  }
+
+  # Shorten the delay cell ahead of the out_clk pad. With the divider's
+  # buffers of the clock stage, the sg13g2_dlygate4sd3_1 there put out_clk at
+  # the pad's core input 3.527 ns after the clk pad at the slow corner in run
+  # r09, over the 3.5 ns insertion target. sg13g2_dlygate4sd2_1 gives
+  # 3.208 ns on the same parasitics, and the host's setup on the soft outputs
+  # goes from +0.604 ns to +0.310 ns, while their hold only grows.
+  if {$out_clk_long} {
+    $out_clk_cell swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+    utl::info FLW 103 "[$out_clk_cell getName] ahead of the out_clk pad is now sg13g2_dlygate4sd2_1."
   }
 
   # Repair on the extracted wires, where anything is missed
