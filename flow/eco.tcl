@@ -277,7 +277,9 @@ if {$setup_misses + $hold_misses + $test_misses + $routed_liberty_misses + [llen
   # 3.208 ns on the same parasitics, and the host's setup on the soft outputs
   # goes from +0.604 ns to +0.310 ns, while their hold only grows.
   if {$out_clk_long} {
+    $out_clk_cell setDoNotTouch 0
     $out_clk_cell swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+    $out_clk_cell setDoNotTouch 1
     utl::info FLW 103 "[$out_clk_cell getName] ahead of the out_clk pad is now sg13g2_dlygate4sd2_1."
   }
 
