@@ -126,15 +126,16 @@ Closed:
   2,450 ns, alone, together and with rst_n, in mid-traffic.
 - Repeatable builds: two clean clones in different folders gave the same
   synthesized netlist and byte-identical placed, clock-tree, routed, ECO and
-  final databases (runs r08 and r09), and again for the ECO and final databases of r10.
+  final databases (runs r08 and r09), and again for the ECO and final
+  databases of r10.
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - SRAM pins stay inside their Liberty limits by placement: on the routed
   layout the worst input slew is 87% of its limit and the worst
   output load 19% (r10).
-- The clk_div2 registers meet the insertion target (3.122 to 3.140 ns at the slow
-  corner in r10, against 4.40 ns in r06), and so does out_clk at its pad's
-  core input (3.208 ns, after the ECO stage shortened its delay cell).
+- The clk_div2 registers meet the insertion target (3.122 to 3.140 ns at
+  the slow corner in r10, against 4.40 ns in r06), and so does out_clk at its
+  pad's core input (3.208 ns, after the ECO stage shortened its delay cell).
 - The TopMetal1 fill keeps its 3.00 um spacing where two parts of the fill
   area meet at a corner (the TM1Fil.b marker of r08).
 - Hand-off views and their integrator reading (`make handoff`,
@@ -146,20 +147,23 @@ Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
   scan_shift wants it at most 1.2 ns before the mean flop arrival, and
   out_clk at its pad input and the clk_div2 registers must stay under
-  3.5 ns. In r10 the margins are 0.24 ns on the port skew (0.963 ns against 1.2), 0.29 ns for out_clk (3.208 ns) and 0.36 ns for the clk_div2 registers (3.140 ns).
+  3.5 ns. In r10 the margins are 0.24 ns on the port skew (0.963 ns
+  against 1.2 ns), 0.29 ns for out_clk (3.208 ns) and 0.36 ns for the
+  clk_div2 registers (3.140 ns).
 - Hold at the fast corner has 7.6 ps of margin, at an SRAM data input
   behind its delay cells.
 - The divider's clock pin is left out of the core skew, as the source of
   clk_div2, while its registers are judged. Counted as a flop it would give
-  a core skew well over 0.6 ns (design review S6).
+  a core skew of about 1.14 ns at the slow corner in r10 (the divider at
+  1.792 ns, the latest flop at 2.929 ns), against 0.6 ns (design review S6).
 - The ECO stage reroutes every signal net when it acts, and with the delay
   cells on the soft-output registers' scan loads it acts in every build
   (49 min in r10). An incremental reroute in the ECO session started from
-  422,510 router markers in r08. A trial in r09 that read the route stage's
-  parasitics from SPEF instead of extracting in the ECO session lost the
-  parasitics of nets whose names hold dots (STA-1652), read 28 hold misses
-  that the extraction does not show, and stopped in insert_buffer
-  (RSZ-3009), so the incremental ECO is not built.
+  422,510 router markers in r08. A trial on the r09 routed database that
+  read the route stage's parasitics from SPEF, instead of extracting in the
+  ECO session, lost the parasitics of nets whose names hold dots
+  (STA-1652), read 28 hold misses that the extraction does not show, and
+  stopped in insert_buffer (RSZ-3009), so the incremental ECO is not built.
 - The Liberty timing models carry no arcs for the soft outputs, because
   their clock is generated inside the chip. Time them flat with the netlist,
   SDC and SPEF.
@@ -179,12 +183,14 @@ Weaknesses found and not yet answered:
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
   the model takes 6 to 12.
 - The kit's antenna deck counts a diode that only a higher metal joins. A
-  copy of it that does not count such diodes was run by hand on the GDS
-  (about 25 minutes, not part of `make release`). On the r10 GDS it marked five nets, each with two to four gates
-  inside OUTBUF's outline near x = 2840 um, at cumulative ratios of 203.2,
-  207.7, 212.7, 220.1 and 221.9 against the rule's 200 (Ant.b, counted up to
-  TopMetal2). On r08 it had marked two nets, at 213.7 and 204.9. The kit's
-  own deck, which sign-off runs, passes them.
+  copy of it that does not count such diodes was run by hand on the GDS that
+  the second clone streamed from the r10 databases (about 25 minutes, not
+  part of `make release`). It marked five nets, each
+  with two to four gates inside OUTBUF's outline near x = 2840 um, at
+  cumulative ratios of 203.2, 207.7, 212.7, 220.1 and 221.9 against the
+  rule's 200 (Ant.b, counted up to TopMetal2). On r08 it had marked two
+  nets, at 213.7 and 204.9. The kit's own deck, which sign-off runs, passes
+  them.
 
 ## Using the repository
 
