@@ -400,16 +400,20 @@ drives the out_clk pad and, on its falling edge, the soft-output registers.
 The divider, that buffer and the soft-output registers are placed next to the
 east pads, and the branches to the out_clk pad and to the registers are kept
 short and alike, because setup at the host has only about 0.3 ns of margin
-(see Timing budgets). The branch to the out_clk pad may be given extra delay
-to move margin from hold to setup.
+(see Timing budgets). The branch to the out_clk pad has one delay cell
+(sg13g2_dlygate4sd2_1), which moves margin from hold to setup at the host
+and keeps out_clk at the pad's core input under the 3.5 ns insertion target.
 
 The divider flop does not hang on the register tree. Its clock comes from the
 clk pad over a branch of its own, a buffer every 250 um north through the
-channel and east along the divider's row, so that it switches about 1.4 ns
-after the pad edge. The divider's clock-to-output, the ``clock_buf``, the
-inverter, the soft-output mux and their small tree add about 1.3 ns, which
-brings the soft-output registers to the flops' arrival window and inside the
-3.5 ns insertion target. The divider's count and scan loads are driven through
+channel and east along the divider's row, and then buffers ahead of its
+clock pin until it switches 1.1 ns before the mean flop arrival, about
+1.8 ns after the pad edge at the slow corner. In scan shift the divider
+drives the out_clk port as data, so it counts among the port registers,
+whose clock may lie at most 1.2 ns from the mean. The divider's
+clock-to-output, the ``clock_buf``, the inverter, the soft-output mux and
+their small tree add about 1.3 ns, which brings the soft-output registers to
+the flops' arrival window and inside the 3.5 ns insertion target. The divider's count and scan loads are driven through
 a buffer of their own, so that the flop drives only the ``clock_buf``. Its
 early clock shortens hold on the paths that leave it, which the flow repairs
 as on any other clk path, and the divider's clock pin is not counted among
