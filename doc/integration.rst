@@ -93,14 +93,14 @@ corner and +0.859 ns at the fast corner, and their hold is over +5.8 ns at
 the slow corner.
 
 =================  ======================  ============================  ===========================
-Ports              Reference               Window at the pads            Slack, r06
+Ports              Reference               Window at the pads            Slack (r06 unless marked)
 =================  ======================  ============================  ===========================
 adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +16.62 ns (slow),
 adc_ovr                                    to 12.0 ns after an edge, so  hold met at every corner
                                            setup is 18.0 ns and hold
                                            2.0 ns
-out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  setup +0.586 ns (slow),
-out_valid,                                 1.0 ns after each edge        hold +5.49 ns (slow)
+out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  r10: setup +0.320 ns (slow),
+out_valid,                                 1.0 ns after each edge        hold over +5.8 ns (slow)
 out_sos
 spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.12 ns (slow),
 spi_cs_n                                   45 ns after it, sampled on    hold met at every corner
