@@ -30,7 +30,7 @@ were built from that layout and read back (see Hand-off).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r10 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench, r10; latency report, r09 (the same RTL) |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench and latency report, r10 |
 | Size | about 31,000 cells | 56,052 cells from Yosys (62,000 planned, bar 93,000) | r10 |
 | Core utilization at start | 52% | 52.1% (55.6% once the scan flops are in) | r10 |
 | Setup, slow corner, every mode | 0 ns | +0.482 ns (func and scan_capture), +29.49 ns (scan_shift) | r10 |
