@@ -67,10 +67,23 @@ $(ROUTED_ODB): $(STAMPS)/route.sha256
 	$(call run_stage,route,$(REPAIR_SDC))
 	@grep -h -E "FLW-00(30|7[03])|ANT-000|Total +[0-9]+ +[0-9]+" $(BUILD)/route.log
 
-# Last repairs on the extracted routed database
+# Last repairs on the extracted routed database, in rounds of one OpenROAD
+# session each: round 0 times the routed database and writes its edits, and
+# each later round applies the edits before it and routes the touched nets
+# again (see flow/eco.tcl). The rounds share one log.
 $(ECO_ODB): $(STAMPS)/eco.sha256
-	$(call run_stage,eco,$(REPAIR_SDC))
-	@grep -h -E "FLW-009|FLW-0031" $(BUILD)/eco.log
+	@rm -f $(BUILD)/eco_round*.tcl $(BUILD)/eco.log $(ECO_ODB)
+	@round=0; start=$$(date +%s); while true; do \
+	  echo "eco: round $$round, openroad on $(THREADS) threads, log in $(BUILD)/eco.log"; \
+	  FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(REPAIR_SDC) FLOW_THREADS=$(THREADS) ECO_ROUND=$$round ECO_START=$$start \
+	    openroad -no_splash -threads $(THREADS) -exit flow/eco.tcl >> $(BUILD)/eco.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/eco.log; echo "eco: round $$round failed"; exit 1; }; \
+	  round=$$((round + 1)); \
+	  test -f $(BUILD)/eco_round$$round.tcl || break; \
+	  test $$round -le 2 || { echo "eco: round $$round asked for, after the last"; exit 1; }; \
+	done
+	@test -s $(ECO_ODB) || { echo "eco: no $(ECO_ODB)"; exit 1; }
+	@grep -h -E "FLW-0004|FLW-009|FLW-0031|FLW-01(0[35]|1[356])" $(BUILD)/eco.log
 	$(call soft_outputs,5_eco,1)
 
 # Fill cells, seal ring, metal fill and the GDS
