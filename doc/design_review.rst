@@ -9,7 +9,8 @@ integration. The change of the clock structure after the RTL freeze (the
 divider's own branch, the frozen outline and the SRAM pin placement) was
 reviewed in the same way, on the trial build of its placement and tree
 stages, and gave S6 to S11. The whole sign-off run of r08 then showed two
-cases of that structure that the trial had not (S12, S13). Every fix below is part of the specification, and the table
+cases of that structure that the trial had not (S12, S13), and the ECO
+stage's incremental route one more (S14). Every fix below is part of the specification, and the table
 names the test or run that shows it holds.
 
 .. list-table::
@@ -234,10 +235,13 @@ names the test or run that shows it holds.
        resized or moved, but unbuffering and pin swaps rewire nets without
        moving a cell, whose old wires would then be kept.
      - minor
-     - Every net whose pins changed is counted as touched. Since run r08 the
-       ECO stage reroutes every signal net when it acts, which makes the set
-       matter only for its report.
-     - The ECO stage's FLW-0095 line in run r08.
+     - Every net whose pins changed is counted as touched. From run r08 to
+       r10 the ECO stage rerouted every signal net when it acted; since r11
+       it routes only the touched nets again (S14), so the set decides which
+       wires are renewed. The routing round compares every cell and net that
+       the edit session changed with the database it routes, and stops on a
+       difference.
+     - The ECO stage's FLW-0095 and FLW-0113 lines in runs r08 and r11.
    * - S12
      - In scan_shift the divider flop drives the out_clk port as data, so
        sign-off counts it among the port registers. On its own branch it was
@@ -262,3 +266,19 @@ names the test or run that shows it holds.
        inputs).
      - Sign-off's hold items at the fast corner in run r09, and the ECO
        stage's FLW-0099 line.
+   * - S14
+     - Extraction in the ECO session rewrites the routed wires in memory:
+       on the r10 routed database the wires written after extract_parasitics
+       held 435,569 entries against 2,257,669 before it, and none of the
+       router's 115,344 patches. An incremental route after it started from
+       422,510 router markers (r08), so the stage rerouted every signal net,
+       49 minutes in r10.
+     - minor
+     - The ECO stage runs in rounds of one session each. Round 0 extracts,
+       times and edits, and writes the edits as the cells and nets that
+       differ from the routed database; round 1 reads the routed database
+       unextracted, applies them, destroys the touched nets' wires and
+       routes them incrementally, and only then extracts. Hold under
+       0.03 ns on the extracted wires is repaired to 0.04 ns in the same
+       round.
+     - The ECO stage's FLW-0097, FLW-0098 and FLW-0004 lines in run r11.

@@ -1,12 +1,30 @@
-Gaura-WPMR release 1.0
+Gaura-WPMR release 1.1
 ======================
 
-Release 1.0 is the receive baseband at TAPS = 8 as one flat chip on IHP
+Release 1.1 is the receive baseband at TAPS = 8 as one flat chip on IHP
 SG13G2: 56,052 synthesized cells and eight SRAM macros in a 2525.76 x
 1145.34 um core, a 64-pad ring, seal ring and fill on a 3306 x 2000 um die,
-clocked at 133.33 MHz. It is signed off. The release run r10 (commit
-52e3773) gave SIGNOFF PASS under the release bars with nothing open, and
-every one of the project's own checks passed.
+clocked at 133.33 MHz. It is signed off. The release run r12 (commit
+e49172e) rebuilt it from an empty build folder and gave SIGNOFF PASS under
+the release bars with nothing open, and every one of the project's own
+checks passed.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.0 was signed off in run r10 at commit 52e3773. Release 1.1
+changes only the ECO stage (design review S14), so the RTL, constraints and
+every stage up to routing are the same, and the routed database of r12 is
+byte-identical to r10's.
+
+- The ECO stage routes only the nets that it touches again, in a session
+  that has not extracted: 14 min 38 s in r12 against 49 min 13 s in r10.
+- It repairs hold to 0.04 ns where its extraction reads under 0.03 ns.
+  Hold at the fast corner rose from +0.0076 ns (r10) to +0.0437 ns (r12).
+- Internal setup fell from +0.482 ns to +0.428 ns, because the route
+  stage's wires now stay where r10 rerouted them (the route stage's own
+  extraction read +0.43 ns in both). The worst setup is unchanged: the soft
+  outputs against out_clk at +0.320 ns.
 
 Contents
 --------
@@ -23,15 +41,14 @@ Specification              doc/specification.rst, doc/interface.rst
 Integration notes          doc/integration.rst, doc/pad_list.rst
 Reports                    runs/reports/clock_report.rst, latency_report.rst
 Hand-off views             built by ``make handoff`` into build/handoff/
-Run records                runs/, with runs/r09_release.rst for this release
+Run records                runs/, with runs/r12_release.rst for this release
 =========================  ====================================================
 
 What was checked
 ----------------
 
-All of the following ran in run r10, ``make release THREADS=8`` in a fresh
-clone of commit 52e3773, after the layout was built there with
-``make final THREADS=7``.
+All of the following ran in run r12, ``make release THREADS=8`` in a fresh
+clone of commit e49172e with an empty build folder.
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip: the testbench on the RTL and the gate-level netlist,
@@ -45,24 +62,24 @@ clone of commit 52e3773, after the layout was built there with
   the four-state simulation after reset, the clock check with the SRAM
   clock-arrival and hold table, TopMetal2 spacing beside wide lines, and
   supply current density against the technology LEF.
-- ``make handoff`` and ``make handoff-check`` on the r10 layout.
-- A second clone in another folder gave
-  byte-identical databases at every stage from synthesis to the final database (runs r09 and r10).
+- ``make handoff`` and ``make handoff-check`` on the r12 layout.
+- Run r11, the same commit in another folder at 7 threads, gave
+  byte-identical databases at every stage from synthesis to the final
+  database and DEF, and the same sign-off result.
 
 What was not checked
 --------------------
 
 - No silicon exists. Every figure is from the tools named in the run
   records.
-- Power (94.3 mW in r10) is an estimate at the typical corner, from the
+- Power (94.3 mW in r12) is an estimate at the typical corner, from the
   workload's activity without cell delays.
 - The Liberty timing models have no arcs for the soft outputs, because their
   clock is generated inside the chip. The soft outputs are timed flat, from
   the netlist, SDC and SPEF.
 - The stricter antenna deck, which does not count a diode that only a higher
   metal joins, is not part of ``make release``. It was run by hand on the
-  same layout and marked five nets inside OUTBUF's outline above 200 (see
-  below).
+  same layout and marked three nets above 200 (see below).
 - TAPS values of 9 to 12 are not built; elaboration stops on them.
 - Four mutants of the sign-off draw survive, as the README lists.
 
@@ -72,14 +89,14 @@ Known weaknesses
 These stand in the README's list of weaknesses with their figures. In
 short:
 
-- Hold at the fast corner passes by 7.6 ps, at an SRAM data input of level 3
-  behind its delay cells.
 - The divider's clock lies in a narrow window between sign-off's port skew
   in scan_shift and the 3.5 ns insertion target of out_clk and the clk_div2
-  registers, with margins of 0.24 to 0.36 ns in r10.
-- The ECO stage reroutes every signal net and takes about 50 minutes.
-- The stricter antenna deck marks five nets inside OUTBUF's outline at
-  ratios of 203 to 222 against 200. The kit's deck passes them.
+  registers, with margins of 0.24 to 0.36 ns in r12.
+- The divider's clock pin is left out of the core skew; counted as a flop
+  it would give about 1.14 ns against 0.6 ns.
+- The stricter antenna deck marks three nets at ratios of 200.6 to 205.2
+  against 200, two of them inside OUTBUF's outline. The kit's deck passes
+  them.
 - The host's setup on the soft outputs is +0.320 ns at the slow corner,
   after the ECO stage shortened the delay cell ahead of the out_clk pad.
 

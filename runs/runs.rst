@@ -20,14 +20,20 @@ r07  e7f9128  ECO (other folder)   +0.338  0       +0.030   0         not run   
 r08  cd6bb51  GDS, whole sign-off  +0.425  0       -0.013   0         1 (TM1Fil.b)  1.09 mm2   r08_release.rst
 r09  c96fdea  PASS; own miss       +0.482  0       +0.008   0         0             1.10 mm2   r09_release.rst
 r10  52e3773  release, PASS        +0.320  0       +0.008   0         0             1.10 mm2   r10_release.rst
+r11  e49172e  PASS, other folder   +0.320  0       +0.044   0         0             1.10 mm2   r11_eco_incremental.rst
+r12  e49172e  release, PASS        +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
 its pad input 3.527 ns after the clk pad, over 3.5 ns. r10 is the release
 run of release 1.0, whose worst setup is the soft outputs against out_clk.
+r11 tried the incremental ECO stage in a second folder, whose build held
+r10's stages up to routing, and r12 is the release run of release 1.1, built
+from an empty folder; both gave the same databases.
 
 signoff.csv holds the figures of the r08 sign-off run, written by
 ``make signoff RECORD=1`` (``signoff run signoff/gaura_wpmr.toml --record``).
-Later runs are held to within 2% of them, and r09 and r10 were (all 30
+Later runs are held to within 2% of them, and r09 to r12 were (all 30
 figures). In r08, r09 and r10 the second clone, rebuilt in another folder,
-gave byte-identical routed and final databases.
+gave byte-identical routed and final databases, and so did r11 and r12 at 7
+and 8 threads.

@@ -13,53 +13,56 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r10, the release run: SRAM rows
+The picture is the finished layout of run r12, the release run: SRAM rows
 along the north and south core edges with their pins facing the logic,
 OUTBUF upright at the east end, the ADC pads on the west and the soft outputs
 on the east.
 
 ## Status
 
-Release 1.0 is signed off at commit 52e3773. Run r10, `make release` in a
-clean clone, ended in SIGNOFF PASS under the release bars, with the lock
-and record checks judged and nothing open, and every project check passed:
-floorplan, scan shift, four-state, clocks with the SRAM table, TopMetal2
-spacing and current density. signoff/pending is empty. The hand-off views
-were built from that layout and read back (see Hand-off).
+Release 1.1 is signed off at commit e49172e. Run r12, `make release
+THREADS=8` in a fresh clone with build/ a link to an empty cache folder,
+rebuilt everything from synthesis to the GDS and ended in SIGNOFF PASS under
+the release bars, with the lock and record checks judged and nothing open,
+and every project check passed: floorplan, scan shift, four-state, clocks
+with the SRAM table, TopMetal2 spacing and current density.
+signoff/pending is empty. The hand-off views were built from that layout and
+read back (see Hand-off). Release 1.1 differs from release 1.0 (run r10,
+commit 52e3773) only in the ECO stage, which now routes only the nets that
+it touches and repairs hold under 0.03 ns on its extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r10 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench and latency report, r10 |
-| Size | about 31,000 cells | 56,052 cells from Yosys (62,000 planned, bar 93,000) | r10 |
-| Core utilization at start | 52% | 52.1% (55.6% once the scan flops are in) | r10 |
-| Setup, slow corner, every mode | 0 ns | +0.482 ns (func and scan_capture), +29.49 ns (scan_shift) | r10 |
-| Hold, every corner and mode | 0 ns | +0.0076 ns (fast, every mode); +0.070 ns at the slow corner | r10 |
-| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.320 ns (slow), +0.859 ns (fast); hold over +5.8 ns (slow) | r10 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.448 ns slow, 0.227 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.302 ns against the clk registers that launch into them | r10 |
-| Port skew (sign-off's bar) | 1.2 ns | 0.963 ns (scan_shift, slow, the divider) | r10 |
-| Insertion delay from the pad | 3.5 ns | 2.929 ns slow, 1.315 ns fast; clk_div2 registers 3.140 ns; out_clk at its pad input 3.208 ns | r10 |
-| Hold buffers | under 8% of cell area | 0.68% (456 cells) | r10 |
-| Static IR drop | 3% per rail | 0.35% VDD, 0.28% VSS (at 81.1 mW) | r10 |
-| Power | none given | 94.3 mW, estimate (workload, typical corner, activity without cell delays) | r10 |
-| Current density | technology LEF limits | worst 94.2% of the limit (VSS on Metal2); TopMetal2 spacing 0 errors | r10 |
-| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r10 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 94.8%; mutants 90% and 95% (control), with four survivors listed below | r10 |
+| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r12 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench and latency report, r12 |
+| Size | about 31,000 cells | 56,052 cells from Yosys (62,000 planned, bar 93,000) | r12 |
+| Core utilization at start | 52% | 52.1% (55.6% once the scan flops are in) | r12 |
+| Setup, slow corner, every mode | 0 ns | +0.428 ns (func and scan_capture), +29.51 ns (scan_shift) | r12 |
+| Hold, every corner and mode | 0 ns | +0.0437 ns (fast, every mode); +0.163 ns at the slow corner | r12 |
+| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.320 ns (slow), +0.860 ns (fast); hold over +5.8 ns (slow) | r12 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.454 ns slow, 0.232 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.299 ns against the clk registers that launch into them | r12 |
+| Port skew (sign-off's bar) | 1.2 ns | 0.960 ns (scan_shift, slow, the divider) | r12 |
+| Insertion delay from the pad | 3.5 ns | 2.934 ns slow, 1.320 ns fast; clk_div2 registers 3.139 ns; out_clk at its pad input 3.207 ns | r12 |
+| Hold buffers | under 8% of cell area | 0.69% (460 cells) | r12 |
+| Static IR drop | 3% per rail | 0.35% VDD, 0.28% VSS | r12 |
+| Power | none given | 94.3 mW, estimate (workload, typical corner, activity without cell delays) | r12 |
+| Current density | technology LEF limits | worst 94.2% of the limit (VSS on Metal2); TopMetal2 spacing 0 errors | r12 |
+| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r12 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 94.8%; mutants 90% and 95% (control), with four survivors listed below | r12 |
 
-Run r10 is `make release THREADS=8` in the clone of run r09, a fresh clone
-that stands beside a copy of the locked limits, so that the lock check
-applies, with build/ a link to an empty cache folder. Its layout was built
-there with `make final THREADS=7`: every stage from the content of commit
-c96fdea in r09, then the ECO and finish stages again from commit 52e3773,
-which changed only the ECO stage. Stages rerun on a change of their inputs'
-content, so this is the layout that a clean checkout of 52e3773 builds, and a
-second clone in another folder gave byte-identical databases at every stage.
-runs/signoff.csv holds the figures of r08, and r10 met all 30 of them within
-2% (the record check). The clock, current and TopMetal2 figures are the
-project's own scripts on sign-off's parasitics and currents. runs/runs.rst
-lists every run, runs/r09_release.rst and runs/r10_release.rst give the
-details of the last two, and doc/release_notes.rst says what release 1.0
-contains and what was and was not checked.
+Run r12 is `make release THREADS=8` in a fresh clone of commit e49172e that
+stands beside a copy of the locked limits, so that the lock check applies,
+with build/ a link to an empty cache folder, so every stage was built there.
+Run r11, the same commit in another folder at 7 threads, whose build folder
+held r10's stages up to routing, reran the ECO and finish stages and gave
+byte-identical databases from synthesis to the final database and DEF, and
+the same sign-off result. runs/signoff.csv holds the figures of r08, and r12
+met all 30 of them within 2% (the record check). The clock, current and
+TopMetal2 figures are the project's own scripts on sign-off's parasitics and
+currents. runs/runs.rst lists every run, runs/r11_eco_incremental.rst and
+runs/r12_release.rst give the details of the last two, and
+doc/release_notes.rst says what the release contains and what was and was
+not checked. Later commits change only documents and records.
 
 ## Hand-off
 
@@ -79,10 +82,10 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-On the r10 layout, `make handoff` built every view and `make handoff-check`
-passed. OpenSTA on the physical netlist with the shipped SDC and SPEF gave
-sign-off's worst setup and hold slack in all nine mode and corner pairs to
-within 1 fs, the LEF's size (3306.0 x 2000.0 um) and 44 pins agree with the
+On the r12 layout, `make handoff` built every view and `make handoff-check`
+passed, in the release clone after the release run. OpenSTA on the physical
+netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+slack in all nine mode and corner pairs to within 1 fs, the LEF's size (3306.0 x 2000.0 um) and 44 pins agree with the
 GDS, and each Liberty model has its 44 pins. The models carry no arcs for the
 soft outputs (see the weaknesses), which the check notes and does not judge.
 
@@ -126,16 +129,21 @@ Closed:
   2,450 ns, alone, together and with rst_n, in mid-traffic.
 - Repeatable builds: two clean clones in different folders gave the same
   synthesized netlist and byte-identical placed, clock-tree, routed, ECO and
-  final databases (runs r08 and r09), and again for the ECO and final
-  databases of r10.
+  final databases (runs r08 and r09), again for the ECO and final
+  databases of r10, and at 8 and 7 threads in r12 and r11.
+- The ECO stage routes only the nets that it touches (10 in r12), in a
+  session that has not extracted, and took 14 min 38 s in r12 against
+  49 min 13 s for the reroute of every net in r10 (design review S14).
+- Hold at the fast corner has +0.0437 ns (r12), against 7.6 ps in r10: the
+  ECO stage repairs every endpoint that its extraction reads under 0.03 ns.
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - SRAM pins stay inside their Liberty limits by placement: on the routed
   layout the worst input slew is 87% of its limit and the worst
-  output load 19% (r10).
-- The clk_div2 registers meet the insertion target (3.122 to 3.140 ns at
-  the slow corner in r10, against 4.40 ns in r06), and so does out_clk at its
-  pad's core input (3.208 ns, after the ECO stage shortened its delay cell).
+  output load 19% (r12, the ECO stage's extraction).
+- The clk_div2 registers meet the insertion target (3.120 to 3.139 ns at
+  the slow corner in r12, against 4.40 ns in r06), and so does out_clk at its
+  pad's core input (3.207 ns, after the ECO stage shortened its delay cell).
 - The TopMetal1 fill keeps its 3.00 um spacing where two parts of the fill
   area meet at a corner (the TM1Fil.b marker of r08).
 - Hand-off views and their integrator reading (`make handoff`,
@@ -147,23 +155,21 @@ Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
   scan_shift wants it at most 1.2 ns before the mean flop arrival, and
   out_clk at its pad input and the clk_div2 registers must stay under
-  3.5 ns. In r10 the margins are 0.24 ns on the port skew (0.963 ns
-  against 1.2 ns), 0.29 ns for out_clk (3.208 ns) and 0.36 ns for the
-  clk_div2 registers (3.140 ns).
-- Hold at the fast corner has 7.6 ps of margin, at an SRAM data input
-  behind its delay cells.
+  3.5 ns. In r12 the margins are 0.24 ns on the port skew (0.960 ns
+  against 1.2 ns), 0.29 ns for out_clk (3.207 ns) and 0.36 ns for the
+  clk_div2 registers (3.139 ns).
 - The divider's clock pin is left out of the core skew, as the source of
   clk_div2, while its registers are judged. Counted as a flop it would give
-  a core skew of about 1.14 ns at the slow corner in r10 (the divider at
-  1.792 ns, the latest flop at 2.929 ns), against 0.6 ns (design review S6).
-- The ECO stage reroutes every signal net when it acts, and with the delay
-  cells on the soft-output registers' scan loads it acts in every build
-  (49 min in r10). An incremental reroute in the ECO session started from
-  422,510 router markers in r08. A trial on the r09 routed database that
-  read the route stage's parasitics from SPEF, instead of extracting in the
-  ECO session, lost the parasitics of nets whose names hold dots
-  (STA-1652), read 28 hold misses that the extraction does not show, and
-  stopped in insert_buffer (RSZ-3009), so the incremental ECO is not built.
+  a core skew of about 1.14 ns at the slow corner in r12 (the divider at
+  1.793 ns, the latest flop at 2.934 ns), against 0.6 ns (design review S6).
+- The ECO stage's edits and its routing round are separate sessions, and
+  the routing round rebuilds the edits from a file of changed cells and
+  nets. It checks every listed cell and net after applying them, and stops
+  where one differs, so a change of a net's ports, which it does not apply,
+  would stop it. Other attributes than a cell's master, place, orientation,
+  status and dont-touch flag and a net's pins, type and dont-touch flag are
+  neither carried over nor checked. In r11 and r12 the edits were new
+  cells, one master swap and net pin changes.
 - The Liberty timing models carry no arcs for the soft outputs, because
   their clock is generated inside the chip. Time them flat with the netlist,
   SDC and SPEF.
@@ -183,14 +189,15 @@ Weaknesses found and not yet answered:
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
   the model takes 6 to 12.
 - The kit's antenna deck counts a diode that only a higher metal joins. A
-  copy of it that does not count such diodes was run by hand on the GDS that
-  the second clone streamed from the r10 databases (about 25 minutes, not
-  part of `make release`). It marked five nets, each
-  with two to four gates inside OUTBUF's outline near x = 2840 um, at
-  cumulative ratios of 203.2, 207.7, 212.7, 220.1 and 221.9 against the
-  rule's 200 (Ant.b, counted up to TopMetal2). On r08 it had marked two
-  nets, at 213.7 and 204.9. The kit's own deck, which sign-off runs, passes
-  them.
+  copy of it that does not count such diodes was run by hand on the GDS of
+  r11, whose layout strmcmp found equal to r12's (about 27 minutes, not
+  part of `make release`). It marked three nets at cumulative ratios of
+  200.6, 203.5 and 205.2 against the rule's 200 (Ant.b, counted up to
+  TopMetal2): two with two and four gates inside OUTBUF's outline near
+  x = 2828 and 2845 um, and one with two standard-cell gates at
+  (2141.9, 1027) um, west of TRAIN. On r10 it had marked five nets inside
+  OUTBUF, up to 221.9, and on r08 two, at 213.7 and 204.9. The kit's own
+  deck, which sign-off runs, passes them.
 
 ## Using the repository
 
