@@ -419,19 +419,76 @@ proc route_again {touched} {
 }
 
 # Hold every placed cell, so that legalizing moves only new and resized ones
+# Hold every placed cell, so that legalizing moves only new and resized
+# ones; a cell that was locked before keeps its lock afterwards
 proc lock_placed {} {
+  set ::eco_locked [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      dict set ::eco_locked [$inst getName] 1
     }
   }
 }
 proc unlock_placed {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_locked [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# The state of every cell and signal net, one sorted line each. The edit
+# session writes it beside its edits, and the routing round compares the
+# database with it after applying them, so that an edit that the file
+# lost, or a change outside the listed cells and nets, stops the round.
+proc design_state {} {
+  lassign [cell_states] cells nets
+  set lines {}
+  dict for {name state} $cells {
+    lappend lines [list cell $name {*}$state]
+  }
+  dict for {name state} $nets {
+    lappend lines [list net $name {*}$state]
+  }
+  return [lsort $lines]
+}
+proc write_design_state {path} {
+  set channel [open $path w]
+  puts -nonewline $channel [join [design_state] "\n"]
+  close $channel
+}
+proc check_design_state {path} {
+  if {![file exists $path]} {
+    utl::error FLW 117 "ECO edit: no design state in $path."
+  }
+  set channel [open $path]
+  set wanted [split [read $channel] "\n"]
+  close $channel
+  set found [design_state]
+  if {$wanted eq $found} {
+    utl::info FLW 118 "Design state after the edits equals the edit session's: [llength $found] cells and nets."
+    return
+  }
+  set only_wanted [dict create]
+  foreach line $wanted {
+    dict set only_wanted $line 1
+  }
+  set only_found {}
+  foreach line $found {
+    if {[dict exists $only_wanted $line]} {
+      dict unset only_wanted $line
+    } else {
+      lappend only_found $line
+    }
+  }
+  foreach line [lrange [dict keys $only_wanted] 0 4] {
+    utl::warn FLW 119 "ECO edit: the edit session had: $line"
+  }
+  foreach line [lrange $only_found 0 4] {
+    utl::warn FLW 119 "ECO edit: the database has: $line"
+  }
+  utl::error FLW 117 "ECO edit: [dict size $only_wanted] lines of the design state differ from the edit session's ($path)."
 }
 
 # Time the extracted wires, and pass the database on or make the edits
@@ -548,7 +605,7 @@ proc round_zero {} {
   set cells_before [lindex $before 0]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_locked $name]
         && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
     }
@@ -557,6 +614,7 @@ proc round_zero {} {
   detailed_placement
   unlock_placed
   write_edits $before $next_edits
+  write_design_state [file rootname $next_edits].state
 }
 
 # Buffer each pin that is still over its Liberty limit on the new wires.
@@ -587,6 +645,7 @@ proc limit_buffers {names} {
   detailed_placement
   unlock_placed
   write_edits $before $next_edits
+  write_design_state [file rootname $next_edits].state
 }
 
 # Apply the edits of the round before, route the touched nets, write the
@@ -598,7 +657,9 @@ proc edit_round {} {
     utl::error FLW 114 "ECO round $round has no edits in $edits."
   }
   global_route -start_incremental
-  route_again [apply_edits $edits]
+  set touched [apply_edits $edits]
+  check_design_state [file rootname $edits].state
+  route_again $touched
 
   # Write the database before extracting, which rewrites the wires
   save_stage 5_eco {Nets/Power Nets/Ground}

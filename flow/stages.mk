@@ -72,7 +72,7 @@ $(ROUTED_ODB): $(STAMPS)/route.sha256
 # each later round applies the edits before it and routes the touched nets
 # again (see flow/eco.tcl). The rounds share one log.
 $(ECO_ODB): $(STAMPS)/eco.sha256
-	@rm -f $(BUILD)/eco_round*.tcl $(BUILD)/eco.log $(ECO_ODB)
+	@rm -f $(BUILD)/eco_round*.tcl $(BUILD)/eco_round*.state $(BUILD)/eco.log $(ECO_ODB)
 	@round=0; start=$$(date +%s); while true; do \
 	  echo "eco: round $$round, openroad on $(THREADS) threads, log in $(BUILD)/eco.log"; \
 	  FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(REPAIR_SDC) FLOW_THREADS=$(THREADS) ECO_ROUND=$$round ECO_START=$$start \
@@ -83,7 +83,7 @@ $(ECO_ODB): $(STAMPS)/eco.sha256
 	  test $$round -le 2 || { echo "eco: round $$round asked for, after the last"; exit 1; }; \
 	done
 	@test -s $(ECO_ODB) || { echo "eco: no $(ECO_ODB)"; exit 1; }
-	@grep -h -E "FLW-0004|FLW-009|FLW-0031|FLW-01(0[35]|1[356])" $(BUILD)/eco.log
+	@grep -h -E "FLW-0004|FLW-009|FLW-0031|FLW-01(0[35]|1[3568])" $(BUILD)/eco.log
 	$(call soft_outputs,5_eco,1)
 
 # Fill cells, seal ring, metal fill and the GDS

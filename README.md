@@ -118,7 +118,8 @@ at 8.
 Closed:
 - Specification, interface description, integration notes and pad list
   (doc/), with the design review table, whose cases S6 to S13 cover the
-  change of the clock structure after the freeze.
+  change of the clock structure after the freeze, and S14 the ECO stage's
+  incremental route.
 - Bit-exact Python model, coefficient generator and test vectors, with the
   model's own tests (`make model-test`, `make check-vectors`).
 - RTL of all units at full size, with unit testbenches (`make unit`).
@@ -164,12 +165,11 @@ Weaknesses found and not yet answered:
   1.793 ns, the latest flop at 2.934 ns), against 0.6 ns (design review S6).
 - The ECO stage's edits and its routing round are separate sessions, and
   the routing round rebuilds the edits from a file of changed cells and
-  nets. It checks every listed cell and net after applying them, and stops
-  where one differs, so a change of a net's ports, which it does not apply,
-  would stop it. Other attributes than a cell's master, place, orientation,
-  status and dont-touch flag and a net's pins, type and dont-touch flag are
-  neither carried over nor checked. In r11 and r12 the edits were new
-  cells, one master swap and net pin changes.
+  nets. It compares the whole design after applying them with the state
+  that the edit session wrote, and stops on any difference, but the state
+  holds only a cell's master, place, orientation, status and dont-touch
+  flag and a net's pins, ports, type and dont-touch flag. Other attributes,
+  such as a cell's source type, are neither carried over nor checked.
 - The Liberty timing models carry no arcs for the soft outputs, because
   their clock is generated inside the chip. Time them flat with the netlist,
   SDC and SPEF.
