@@ -278,7 +278,10 @@ names the test or run that shows it holds.
        times and edits, and writes the edits as the cells and nets that
        differ from the routed database; round 1 reads the routed database
        unextracted, applies them, destroys the touched nets' wires and
-       routes them incrementally, and only then extracts. Hold under
-       0.03 ns on the extracted wires is repaired to 0.04 ns in the same
-       round.
-     - The ECO stage's FLW-0097, FLW-0098 and FLW-0004 lines in run r11.
+       routes them incrementally, and only then extracts. Round 0 also
+       writes the state of every cell and net, and round 1 stops unless the
+       database equals it after the edits. Hold under 0.03 ns on the
+       extracted wires is repaired to 0.04 ns in the same round.
+     - The ECO stage's FLW-0097, FLW-0098 and FLW-0004 lines in runs r11
+       and r12, its FLW-0118 line in run r13, and the two edit files with a
+       fault in run r13's record, which stopped the round.

@@ -19,6 +19,9 @@ byte-identical to r10's.
 
 - The ECO stage routes only the nets that it touches again, in a session
   that has not extracted: 14 min 38 s in r12 against 49 min 13 s in r10.
+- Its routing round compares the whole design with the edit session's
+  state and stops on any difference (commit ea32363; run r13 gave
+  byte-identical databases and the same sign-off result).
 - It repairs hold to 0.04 ns where its extraction reads under 0.03 ns.
   Hold at the fast corner rose from +0.0076 ns (r10) to +0.0437 ns (r12).
 - Internal setup fell from +0.482 ns to +0.428 ns, because the route

@@ -22,6 +22,7 @@ r09  c96fdea  PASS; own miss       +0.482  0       +0.008   0         0         
 r10  52e3773  release, PASS        +0.320  0       +0.008   0         0             1.10 mm2   r10_release.rst
 r11  e49172e  PASS, other folder   +0.320  0       +0.044   0         0             1.10 mm2   r11_eco_incremental.rst
 r12  e49172e  release, PASS        +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
+r13  ea32363  PASS, ECO check      +0.320  0       +0.044   0         0             1.10 mm2   r13_eco_state_check.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -29,7 +30,8 @@ its pad input 3.527 ns after the clk pad, over 3.5 ns. r10 is the release
 run of release 1.0, whose worst setup is the soft outputs against out_clk.
 r11 tried the incremental ECO stage in a second folder, whose build held
 r10's stages up to routing, and r12 is the release run of release 1.1, built
-from an empty folder; both gave the same databases.
+from an empty folder; both gave the same databases. r13 added the ECO
+stage's whole-design check in r11's folder, with the same databases again.
 
 signoff.csv holds the figures of the r08 sign-off run, written by
 ``make signoff RECORD=1`` (``signoff run signoff/gaura_wpmr.toml --record``).

@@ -20,7 +20,7 @@ on the east.
 
 ## Status
 
-Release 1.1 is signed off at commit e49172e. Run r12, `make release
+Release 1.1 is signed off at commit e49172e, and again at ea32363. Run r12, `make release
 THREADS=8` in a fresh clone with build/ a link to an empty cache folder,
 rebuilt everything from synthesis to the GDS and ended in SIGNOFF PASS under
 the release bars, with the lock and record checks judged and nothing open,
@@ -29,7 +29,10 @@ with the SRAM table, TopMetal2 spacing and current density.
 signoff/pending is empty. The hand-off views were built from that layout and
 read back (see Hand-off). Release 1.1 differs from release 1.0 (run r10,
 commit 52e3773) only in the ECO stage, which now routes only the nets that
-it touches and repairs hold under 0.03 ns on its extraction.
+it touches and repairs hold under 0.03 ns on its extraction. Commit ea32363
+adds a whole-design check to the ECO stage; run r13 rebuilt the ECO and
+finish stages from it, with byte-identical databases, and gave the same
+SIGNOFF PASS with every own check passing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,8 +62,9 @@ byte-identical databases from synthesis to the final database and DEF, and
 the same sign-off result. runs/signoff.csv holds the figures of r08, and r12
 met all 30 of them within 2% (the record check). The clock, current and
 TopMetal2 figures are the project's own scripts on sign-off's parasitics and
-currents. runs/runs.rst lists every run, runs/r11_eco_incremental.rst and
-runs/r12_release.rst give the details of the last two, and
+currents. runs/runs.rst lists every run, runs/r11_eco_incremental.rst,
+runs/r12_release.rst and runs/r13_eco_state_check.rst give the details of
+the last three, and
 doc/release_notes.rst says what the release contains and what was and was
 not checked. Later commits change only documents and records.
 
@@ -85,8 +89,12 @@ built, never committed.
 On the r12 layout, `make handoff` built every view and `make handoff-check`
 passed, in the release clone after the release run. OpenSTA on the physical
 netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
-slack in all nine mode and corner pairs to within 1 fs, the LEF's size (3306.0 x 2000.0 um) and 44 pins agree with the
-GDS, and each Liberty model has its 44 pins. The models carry no arcs for the
+slack in all nine mode and corner pairs to within 1 fs, the LEF's size
+(3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
+has its 44 pins. Each model is written in an OpenROAD session of its own
+with one corner loaded, so that the fast model does not take the slow
+corner's delays; the check read their clk insertion as 2.794 ns (slow),
+1.804 ns (typical) and 1.257 ns (fast). The models carry no arcs for the
 soft outputs (see the weaknesses), which the check notes and does not judge.
 
 The committed documents for integration are doc/integration.rst (board and
