@@ -25,8 +25,9 @@ byte-identical to r10's.
 - It repairs hold to 0.04 ns where its extraction reads under 0.03 ns.
   Hold at the fast corner rose from +0.0076 ns (r10) to +0.0437 ns (r12).
 - Internal setup fell from +0.482 ns to +0.428 ns, because the route
-  stage's wires now stay where r10 rerouted them (the route stage's own
-  extraction read +0.43 ns in both). The worst setup is unchanged: the soft
+  stage's wires now stay: r10 rerouted every net, which came out 0.05 ns
+  better on the path from the FIFO to the sequencer (the ECO stage's
+  extraction of the routed database read +0.43 ns in both). The worst setup is unchanged: the soft
   outputs against out_clk at +0.320 ns.
 
 Contents
