@@ -153,3 +153,15 @@ TRAIN. On r10 it had marked five nets, up to 221.9.
 
 What was not run in r12: the typical corner is timed by sign-off but not by
 the clock check.
+
+Record renewed (run r14)
+------------------------
+
+``signoff run signoff/gaura_wpmr.toml -j 7 --record --out build/signoff/record``
+in the same clone, on the same layout, without the release bars, ended in
+``SIGNOFF PASS gaura_wpmr: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`` and wrote 28 figures to runs/signoff.csv. Its DRC
+ran the kit's extra rules as well and passed (8,056 s). The figures that
+moved from r08's: hold -0.012784 to +0.043699 ns, setup +0.424851 to
++0.320197 ns (now the soft outputs), cell area 1.09718e+06 to 1.09726e+06
+um2, power 94.29 to 94.3044 mW, wire length 2.84461e+06 to 2.84513e+06 um.

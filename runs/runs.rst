@@ -23,6 +23,7 @@ r10  52e3773  release, PASS        +0.320  0       +0.008   0         0         
 r11  e49172e  PASS, other folder   +0.320  0       +0.044   0         0             1.10 mm2   r11_eco_incremental.rst
 r12  e49172e  release, PASS        +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
 r13  ea32363  PASS, ECO check      +0.320  0       +0.044   0         0             1.10 mm2   r13_eco_state_check.rst
+r14  e49172e  PASS, record         +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -33,9 +34,11 @@ r10's stages up to routing, and r12 is the release run of release 1.1, built
 from an empty folder; both gave the same databases. r13 added the ECO
 stage's whole-design check in r11's folder, with the same databases again.
 
-signoff.csv holds the figures of the r08 sign-off run, written by
-``make signoff RECORD=1`` (``signoff run signoff/gaura_wpmr.toml --record``).
-Later runs are held to within 2% of them, and r09 to r12 were (all 30
-figures). In r08, r09 and r10 the second clone, rebuilt in another folder,
-gave byte-identical routed and final databases, and so did r11 and r12 at 7
-and 8 threads.
+signoff.csv holds the figures of run r14, written by
+``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
+layout, without the release bars (the command refuses --record with
+--release), so its DRC also ran the kit's extra rules (8,056 s, no marker).
+Runs r09 to r13 were held to the figures of r08 within 2% (all 30 figures),
+and later runs are held to r14's. In r08, r09 and r10 the second clone,
+rebuilt in another folder, gave byte-identical routed and final databases,
+and so did r11 and r12 at 7 and 8 threads.

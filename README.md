@@ -59,8 +59,9 @@ with build/ a link to an empty cache folder, so every stage was built there.
 Run r11, the same commit in another folder at 7 threads, whose build folder
 held r10's stages up to routing, reran the ECO and finish stages and gave
 byte-identical databases from synthesis to the final database and DEF, and
-the same sign-off result. runs/signoff.csv holds the figures of r08, and r12
-met all 30 of them within 2% (the record check). The clock, current and
+the same sign-off result. r12 met all 30 figures of runs/signoff.csv, then
+r08's, within 2% (the record check), and run r14 renewed the file from r12's
+layout (hold +0.0437 ns where r08 had -0.013 ns). The clock, current and
 TopMetal2 figures are the project's own scripts on sign-off's parasitics and
 currents. runs/runs.rst lists every run, runs/r11_eco_incremental.rst,
 runs/r12_release.rst and runs/r13_eco_state_check.rst give the details of
