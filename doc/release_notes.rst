@@ -7,7 +7,9 @@ SG13G2: 56,052 synthesized cells and eight SRAM macros in a 2525.76 x
 clocked at 133.33 MHz. It is signed off. The release run r12 (commit
 e49172e) rebuilt it from an empty build folder and gave SIGNOFF PASS under
 the release bars with nothing open, and every one of the project's own
-checks passed.
+checks passed. Run r15 repeated that at commit f2cd68c, whose flow adds the
+ECO stage's whole-design check, again from an empty build folder, with the
+same databases and the same result.
 
 Changes since release 1.0
 -------------------------
@@ -66,10 +68,16 @@ clone of commit e49172e with an empty build folder.
   the four-state simulation after reset, the clock check with the SRAM
   clock-arrival and hold table, TopMetal2 spacing beside wide lines, and
   supply current density against the technology LEF.
-- ``make handoff`` and ``make handoff-check`` on the r12 layout.
+- ``make handoff`` and ``make handoff-check`` on the r12 layout, and again
+  on r15's.
 - Run r11, the same commit in another folder at 7 threads, gave
   byte-identical databases at every stage from synthesis to the final
   database and DEF, and the same sign-off result.
+- Run r15, ``make release THREADS=8`` in a fresh clone of commit f2cd68c
+  with an empty build folder, ran all of the above again with the record
+  of run r14, and run r16, a second fresh clone in another folder at 7
+  threads, built to the GDS beside it. Both gave r12's databases byte for
+  byte (runs/r15_release_head.rst).
 
 What was not checked
 --------------------

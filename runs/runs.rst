@@ -24,6 +24,8 @@ r11  e49172e  PASS, other folder   +0.320  0       +0.044   0         0         
 r12  e49172e  release, PASS        +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
 r13  ea32363  PASS, ECO check      +0.320  0       +0.044   0         0             1.10 mm2   r13_eco_state_check.rst
 r14  e49172e  PASS, record         +0.320  0       +0.044   0         0             1.10 mm2   r12_release.rst
+r15  f2cd68c  release, PASS        +0.320  0       +0.044   0         0             1.10 mm2   r15_release_head.rst
+r16  f2cd68c  GDS, other folder    +0.320  0       +0.044   0         not run       1.10 mm2   r15_release_head.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -33,6 +35,12 @@ r11 tried the incremental ECO stage in a second folder, whose build held
 r10's stages up to routing, and r12 is the release run of release 1.1, built
 from an empty folder; both gave the same databases. r13 added the ECO
 stage's whole-design check in r11's folder, with the same databases again.
+r15 is a release run of the head from an empty folder, and r16 a second
+clone of the same commit in another folder at 7 threads, built to the GDS
+side by side with it. Both gave r12's databases, byte for byte. r16 ran
+no sign-off. Its row gives r15's sign-off figures, which hold for it
+because its databases are the same, and its flow's own report of the soft
+outputs after the ECO stage read the same setup (+0.32 ns).
 
 signoff.csv holds the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -13,59 +13,59 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r12, the release run: SRAM rows
-along the north and south core edges with their pins facing the logic,
-OUTBUF upright at the east end, the ADC pads on the west and the soft outputs
-on the east.
+The picture is the finished layout of runs r12 and r15, the release runs,
+which drew the same picture: SRAM rows along the north and south core edges
+with their pins facing the logic, OUTBUF upright at the east end, the ADC
+pads on the west and the soft outputs on the east.
 
 ## Status
 
-Release 1.1 is signed off at commit e49172e, and again at ea32363. Run r12, `make release
-THREADS=8` in a fresh clone with build/ a link to an empty cache folder,
-rebuilt everything from synthesis to the GDS and ended in SIGNOFF PASS under
-the release bars, with the lock and record checks judged and nothing open,
-and every project check passed: floorplan, scan shift, four-state, clocks
-with the SRAM table, TopMetal2 spacing and current density.
-signoff/pending is empty. The hand-off views were built from that layout and
-read back (see Hand-off). Release 1.1 differs from release 1.0 (run r10,
-commit 52e3773) only in the ECO stage, which now routes only the nets that
-it touches and repairs hold under 0.03 ns on its extraction. Commit ea32363
-adds a whole-design check to the ECO stage; run r13 rebuilt the ECO and
-finish stages from it, with byte-identical databases, and gave the same
-SIGNOFF PASS with every own check passing.
+Release 1.1 is signed off at commit f2cd68c (run r15), as it was at
+e49172e (run r12). Run r15, `make release THREADS=8` in a fresh clone with
+build/ a link to an empty cache folder, rebuilt everything from synthesis to
+the GDS and ended in SIGNOFF PASS under the release bars, with the lock and
+record checks judged and nothing open, and every project check passed:
+floorplan, scan shift, four-state, clocks with the SRAM table, TopMetal2
+spacing and current density. signoff/pending is empty. The hand-off views
+were built from that layout and read back (see Hand-off). Run r16, a second
+clone of f2cd68c in another folder at 7 threads, built to the GDS side by
+side with r15, and both gave r12's databases byte for byte, so every figure
+below holds for r12 and r15 alike. Release 1.1 differs from release 1.0
+(run r10, commit 52e3773) only in the ECO stage, which now routes only the
+nets that it touches, repairs hold under 0.03 ns on its extraction and
+compares the whole design with its edit session's state (commit ea32363).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r12 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench and latency report, r12 |
-| Size | about 31,000 cells | 56,052 cells from Yosys (62,000 planned, bar 93,000) | r12 |
-| Core utilization at start | 52% | 52.1% (55.6% once the scan flops are in) | r12 |
-| Setup, slow corner, every mode | 0 ns | +0.428 ns (func and scan_capture), +29.51 ns (scan_shift) | r12 |
-| Hold, every corner and mode | 0 ns | +0.0437 ns (fast, every mode); +0.163 ns at the slow corner | r12 |
-| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.320 ns (slow), +0.860 ns (fast); hold over +5.8 ns (slow) | r12 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.454 ns slow, 0.232 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.299 ns against the clk registers that launch into them | r12 |
-| Port skew (sign-off's bar) | 1.2 ns | 0.960 ns (scan_shift, slow, the divider) | r12 |
-| Insertion delay from the pad | 3.5 ns | 2.934 ns slow, 1.320 ns fast; clk_div2 registers 3.139 ns; out_clk at its pad input 3.207 ns | r12 |
-| Hold buffers | under 8% of cell area | 0.69% (460 cells) | r12 |
-| Static IR drop | 3% per rail | 0.35% VDD, 0.28% VSS | r12 |
-| Power | none given | 94.3 mW, estimate (workload, typical corner, activity without cell delays) | r12 |
-| Current density | technology LEF limits | worst 94.2% of the limit (VSS on Metal2); TopMetal2 spacing 0 errors | r12 |
-| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r12 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 94.8%; mutants 90% and 95% (control), with four survivors listed below | r12 |
+| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r12, r15 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r12, r15; latency report r12 |
+| Size | about 31,000 cells | 56,052 cells from Yosys (62,000 planned, bar 93,000) | r12, r15 |
+| Core utilization at start | 52% | 52.1% (55.6% once the scan flops are in) | r12, r15 |
+| Setup, slow corner, every mode | 0 ns | +0.428 ns (func and scan_capture), +29.51 ns (scan_shift) | r12, r15 |
+| Hold, every corner and mode | 0 ns | +0.0437 ns (fast, every mode); +0.163 ns at the slow corner | r12, r15 |
+| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.320 ns (slow), +0.860 ns (fast); hold over +5.8 ns (slow) | r12, r15 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.454 ns slow, 0.232 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.299 ns against the clk registers that launch into them | r12, r15 |
+| Port skew (sign-off's bar) | 1.2 ns | 0.960 ns (scan_shift, slow, the divider) | r12, r15 |
+| Insertion delay from the pad | 3.5 ns | 2.934 ns slow, 1.320 ns fast; clk_div2 registers 3.139 ns; out_clk at its pad input 3.207 ns | r12, r15 |
+| Hold buffers | under 8% of cell area | 0.69% (460 cells) | r12, r15 |
+| Static IR drop | 3% per rail | 0.35% VDD, 0.28% VSS | r12, r15 |
+| Power | none given | 94.3 mW, estimate (workload, typical corner, activity without cell delays) | r12, r15 |
+| Current density | technology LEF limits | worst 94.2% of the limit (VSS on Metal2); TopMetal2 spacing 0 errors | r12, r15 |
+| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r12, r15 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 94.8%; mutants 90% and 95% (control), with four survivors listed below | r12, r15 |
 
-Run r12 is `make release THREADS=8` in a fresh clone of commit e49172e that
-stands beside a copy of the locked limits, so that the lock check applies,
-with build/ a link to an empty cache folder, so every stage was built there.
-Run r11, the same commit in another folder at 7 threads, whose build folder
-held r10's stages up to routing, reran the ECO and finish stages and gave
-byte-identical databases from synthesis to the final database and DEF, and
-the same sign-off result. r12 met all 30 figures of runs/signoff.csv, then
-r08's, within 2% (the record check), and run r14 renewed the file from r12's
-layout (hold +0.0437 ns where r08 had -0.013 ns). The clock, current and
-TopMetal2 figures are the project's own scripts on sign-off's parasitics and
-currents. runs/runs.rst lists every run, runs/r11_eco_incremental.rst,
-runs/r12_release.rst and runs/r13_eco_state_check.rst give the details of
-the last three, and
+Runs r12 and r15 are `make release THREADS=8` in fresh clones of commits
+e49172e and f2cd68c that stand beside a copy of the locked limits, so that
+the lock check applies, with build/ a link to an empty cache folder, so
+every stage was built there. Runs r11 (e49172e, 7 threads) and r16
+(f2cd68c, 7 threads, from an empty folder) gave byte-identical databases
+from synthesis to the final database and DEF in other folders. r12 met all
+30 figures of runs/signoff.csv, then r08's, within 2% (the record check),
+run r14 renewed the file from r12's layout (hold +0.0437 ns where r08 had
+-0.013 ns), and r15 met all 30 of r14's. The clock, current and TopMetal2
+figures are the project's own scripts on sign-off's parasitics and
+currents. runs/runs.rst lists every run, runs/r12_release.rst and
+runs/r15_release_head.rst give the details of the release runs, and
 doc/release_notes.rst says what the release contains and what was and was
 not checked. Later commits change only documents and records.
 
@@ -87,9 +87,9 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-On the r12 layout, `make handoff` built every view and `make handoff-check`
-passed, in the release clone after the release run. OpenSTA on the physical
-netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+On the layout of r12 and again on r15's, `make handoff` built every view
+and `make handoff-check` passed, in the release clone after the release
+run. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
