@@ -40,6 +40,7 @@ help:
 	@echo "make ci         what CI runs: bench, the flow through global placement, early and the floorplan check"
 	@echo "make signoff    rebuild everything to GDS and run the whole sign-off"
 	@echo "make release    the same with the release bars, under which an open item fails"
+	@echo "make streaming-power  power, IR drop and current density of the built layout while it streams"
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -137,6 +138,25 @@ latency-report:
 	$(if $(RUN),,$(error set RUN, for example make latency-report RUN=r08))
 	python3 tests/latency/run_probe.py --out build/latency --threads $(THREADS)
 	python3 tests/latency/latency_report.py --run $(RUN) --logs build/latency --out runs/reports/latency_report.rst
+
+# Power, IR drop and current density while streaming, on the signed-off layout: sign-off's power and ir checks
+# on the workload run's window from the first soft value (about 199.9 us) to the last compared symbol
+# (about 238.3 us), with no reset inside, then the project's current density check on that run's currents.
+# The configuration is written into the build folder, since it is a measurement and not a sign-off level.
+STREAMING := build/streaming
+STREAMING_FROM_NS := 200000
+STREAMING_TO_NS := 238000
+
+.PHONY: streaming-power
+streaming-power: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
+	@mkdir -p $(STREAMING)
+	@printf 'include = "$(CONFIG)"\nname = "$(TOP)"\n\n[power]\nfrom_ns = $(STREAMING_FROM_NS)\nto_ns = $(STREAMING_TO_NS)\n' \
+	  > $(STREAMING)/streaming.toml
+	signoff run $(STREAMING)/streaming.toml -j $(THREADS) --only power,ir --out $(STREAMING)/signoff
+	python3 tests/checks/layout.py --gds $(FINAL_GDS) --odb $(FINAL_ODB) --ir-dir $(STREAMING)/signoff/ir \
+	  --out $(STREAMING)/layout
+	@jq -r '.figures | to_entries[] | select(.key | test("power|ir_drop")) | "\(.key) \(.value)"' \
+	  $(STREAMING)/signoff/report.json
 
 # Hand-off views for chip integration, from the signed-off database and sign-off's own extraction.
 # The rule rebuilds no stage, so that the views come from the layout that sign-off judged. Run make signoff first.

@@ -35,7 +35,7 @@ def read_power(path):
 
 
 def summarize(label, clock_dir, instances):
-    cells = read_table(clock_dir / "clock_cells.tsv", ["instance", "master", "kind", "level"])
+    cells = read_table(clock_dir / "clock_cells.tsv", ["instance", "master", "kind", "level", "driver"])
     sinks = read_table(clock_dir / "clock_sinks.tsv", ["sink", "kind", "chain"])
     power = read_power(instances) if instances else None
 
@@ -68,6 +68,27 @@ def summarize(label, clock_dir, instances):
         for kind, watts in sorted(by_kind.items()):
             print(f"  power {kind:9s} {watts * 1e3:8.3f} mW")
         print(f"  power of clock cells {sum(by_kind.values()) * 1e3:8.3f} mW")
+
+        # Split the power at the gates: a cell is below them when a gate drives its chain
+        by_name = {cell["instance"]: cell for cell in cells}
+        by_place = Counter()
+        for cell in cells:
+            place = "above"
+            if cell["kind"] == "gate":
+                place = "gates"
+            else:
+                driver = cell["driver"]
+                seen = set()
+                while driver in by_name and driver not in seen:
+                    seen.add(driver)
+                    if by_name[driver]["kind"] == "gate":
+                        place = "below"
+                        break
+                    driver = by_name[driver]["driver"]
+            by_place[place] += power[cell["instance"].replace("\\", "")]
+        for place in ("above", "gates", "below"):
+            print(f"  power {place} the gates {by_place[place] * 1e3:8.3f} mW" if place != "gates"
+                  else f"  power of the gates {by_place[place] * 1e3:8.3f} mW")
 
 
 def main():
