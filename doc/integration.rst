@@ -205,34 +205,39 @@ parasitics, and its activity comes from a simulation of the workload test on
 the final netlist without cell delays (241.6 us), which counts no glitches.
 The workload spends 81% of its clocks with the datapath held in DP_RESET,
 while the host writes the configuration and the training sequence, and the
-rest streaming, so the figure is mostly that of a chip waiting in reset.
-Release 1.2's clock gates shut every datapath bank while it waits, and most
-of the tree's banks while it streams.
+rest streaming, so sign-off's figure is mostly that of a chip waiting in
+reset. Size the supplies for the streaming figure, which ``make
+streaming-power`` takes over the streaming part of the same run (200 to
+238 us) on the same layout. Release 1.2's clock gates shut every datapath
+bank while it waits, and save little while it streams.
 
-==========================  ==================  ==================
-Power at the workload       r19 (release 1.2)   r12 (release 1.1)
-==========================  ==================  ==================
-Clock network               13.9 mW             36.3 mW
-Sequential cells            9.1 mW              38.2 mW
-Combinational cells         5.5 mW              5.7 mW
-SRAMs                       1.0 mW              1.0 mW
-Pads                        12.8 mW             13.2 mW
-Total                       42.3 mW             94.3 mW
-==========================  ==================  ==================
+==========================  ============  ============  ============  ============
+Power                       r19 workload  r19 stream    r15 workload  r15 stream
+                            (1.2)         (1.2)         (1.1)         (1.1)
+==========================  ============  ============  ============  ============
+Clock network               13.9 mW       32.7 mW       36.3 mW       33.4 mW
+Sequential cells            9.1 mW        36.6 mW       38.2 mW       43.4 mW
+Combinational cells         5.5 mW        30.3 mW       5.7 mW        31.1 mW
+SRAMs                       1.0 mW        28.0 mW       1.0 mW        28.1 mW
+Pads                        12.8 mW       34.3 mW       13.2 mW       36.2 mW
+Total                       42.3 mW       161.9 mW      94.3 mW       172.3 mW
+==========================  ============  ============  ============  ============
 
-Leakage is 0.016 mW of the total. The static IR drop analysis takes the
-core's share (the total less the pads, 29.5 mW in r19)
-at 1.2 V, fed from the supply pads.
+The streaming figures are from run r20. Leakage is 0.016 mW of the total.
+The static IR drop analysis takes the core's share (the total less the
+pads) at 1.2 V, fed from the supply pads.
 
-==========  ================  ============================
-Rail        IR drop, r19      Limit
-==========  ================  ============================
-VDD         0.10% (1.25 mV)   3%, the specification's
-VSS         0.12% (1.40 mV)   3%, the specification's
-==========  ================  ============================
+==========  ================  ================  ============================
+Rail        IR drop, r19      Streaming, r20    Limit
+==========  ================  ================  ============================
+VDD         0.10% (1.25 mV)   0.35% (4.23 mV)   3%, the specification's
+VSS         0.12% (1.40 mV)   0.40% (4.77 mV)   3%, the specification's
+==========  ================  ================  ============================
 
-The highest current density in the grid in r19 is 91.2% of the technology
-limit (VSS on Metal4).
+The highest current density in the grid is 91.2% of the technology limit
+at the workload (r19, VSS on Metal4) and 96.5% while streaming (r20, VSS on
+Metal2). Both are the project's check's bound, the layer's largest current
+on its narrowest shape.
 
 Test modes
 ----------

@@ -40,6 +40,7 @@ Changes since release 1.1
 Figure                            Release 1.1 (r15)    Release 1.2 (r19)
 ================================  ===================  ===================
 Power at the workload             94.3 mW              42.3 mW
+Power while streaming (r20)       172.3 mW             161.9 mW
 Clock network                     36.3 mW              13.9 mW
 Sequential cells                  38.2 mW              9.1 mW
 Combinational cells               5.7 mW               5.5 mW
@@ -83,8 +84,11 @@ What was not checked
 - No silicon exists. Every figure is from the tools named in the run
   records.
 - Power is an estimate at the typical corner, from the workload's activity
-  without cell delays. The power while streaming alone (about 24 mW less
-  than without gates, by run r17's estimate) was not measured.
+  without cell delays. Run r20 measured the streaming part of the same run
+  on the layouts of r15 and r19 (``make streaming-power``): the gates save
+  10.4 mW there, where run r17 expected about 24 mW. IR drop (0.40%) and
+  current density (96.5% of the limit, a bound) stay within the
+  specification's limits while streaming.
 - No second clone was built to the GDS for release 1.2.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
@@ -96,8 +100,8 @@ Known weaknesses
 These stand in the README with their figures: the narrow window of the
 divider's clock (0.15 ns on sign-off's port skew in r19), the divider left
 out of the core skew, the larger clock tree above the gates (9.0 mW of the
-clock network's 13.9 mW), the pipelines whose gates open in every
-streaming clock, the MAC gates' three clocks into DP_RESET, the stricter
+clock network's 13.9 mW), the small saving while streaming (161.9 mW
+against 172.3 mW), the MAC gates' three clocks into DP_RESET, the stricter
 antenna deck's one net at 200.08 against 200, and the others that release
 1.1 listed.
 

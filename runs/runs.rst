@@ -29,6 +29,7 @@ r16  f2cd68c  GDS, other folder    +0.320  0       +0.044   0         not run   
 r17  f2cd68c  analysis of r15      n/a     n/a     n/a      n/a       n/a           1.10 mm2   r17_power_analysis.rst
 r18  ad8acbb  clock stage trials   -0.02   n/a     -0.01    n/a       n/a           n/a        r18_gated_clock_tree.rst
 r19  d7d3bfe  release, FAIL        +0.232  0       +0.064   0         0             1.09 mm2   r19_release.rst
+r20  075d864  streaming power      n/a     n/a     n/a      n/a       n/a           1.09 mm2   r20_streaming_power.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -52,6 +53,9 @@ placement parasitics. r19 is the release run of release 1.2 from an empty
 folder. Its sign-off failed on the mutant bar alone (25 of 30), with the
 record of r19's own layout, which its clone renewed with ``--record --only``
 on the same databases before the release sign-off.
+r20 measures the power, IR drop and current density of r15's and r19's
+layouts over the streaming part of the workload run, and repeats the mutant
+check on commit 8424da4 with the same result as r19.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -33,12 +33,16 @@ renewed from the same layout before the release sign-off, and every own
 check passed: floorplan (with the starting utilization listed as a miss),
 scan shift, four-state, clocks with the SRAM table, TopMetal2 spacing and
 current density. Release 1.1 at commit f2cd68c (run r15) remains the
-signed-off release.
+signed-off release. The mutant check was run again with the installed
+command in run r20, with the same draw and the same five survivors.
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
 32 registers each. Power at the workload fell from 94.3 mW to 42.3 mW,
 against the goal of 85 mW and the aim of 50 mW that run r17 derived.
+While the chip streams, which is most of its time in service, it takes
+161.9 mW against release 1.1's 172.3 mW (run r20), so the gates save 6%
+there.
 
 | Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
@@ -53,9 +57,9 @@ against the goal of 85 mW and the aim of 50 mW that run r17 derived.
 | Port skew (sign-off's bar) | 1.2 ns | 1.047 ns (scan_shift, slow, the divider) | r19 |
 | Insertion delay from the pad | 3.5 ns | 2.983 ns slow, 1.321 ns fast; clk_div2 registers 2.872 ns; out_clk at its pad input 2.982 ns | r19 |
 | Hold buffers | under 8% of cell area | 1.04% (690 cells) | r19 |
-| Static IR drop | 3% per rail | 0.10% VDD, 0.12% VSS | r19 |
-| Power | none given; goal 85 mW, aim 50 mW | 42.3 mW, estimate (workload, typical corner, activity without cell delays) | r19 |
-| Current density | technology LEF limits | worst 91.2% of the limit (VSS on Metal4); TopMetal2 spacing 0 errors | r19 |
+| Static IR drop | 3% per rail | 0.10% VDD, 0.12% VSS; 0.35% and 0.40% while streaming | r19; r20 |
+| Power | none given; goal 85 mW, aim 50 mW | 42.3 mW, estimate (workload, typical corner, activity without cell delays); 161.9 mW while streaming | r19; r20 |
+| Current density | technology LEF limits | worst 91.2% of the limit (VSS on Metal4), 96.5% while streaming (VSS on Metal2, a bound); TopMetal2 spacing 0 errors | r19; r20 |
 | DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r19 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r19 |
 
@@ -65,6 +69,7 @@ empty build folder:
 | Figure | Release 1.1 (r15, f2cd68c) | Release 1.2 (r19, d7d3bfe) |
 |---|---|---|
 | Power at the workload | 94.3 mW | 42.3 mW |
+| Power while streaming (r20) | 172.3 mW | 161.9 mW |
 | Clock network | 36.3 mW | 13.9 mW |
 | Sequential cells | 38.2 mW | 9.1 mW |
 | Combinational cells | 5.7 mW | 5.5 mW |
@@ -87,7 +92,9 @@ the rest is sign-off's. runs/r19_release.rst gives the details,
 runs/r17_power_analysis.rst the power analysis before the change,
 runs/r18_gated_clock_tree.rst the trials of the clock stage, and
 doc/release_notes.rst what release 1.2 contains and what was and was not
-checked. Later commits change only documents and records.
+checked. Later commits change documents, records, the streaming-power
+target and the tree summary script, none of which is an input of a flow
+stage.
 
 ## Hand-off
 
@@ -212,7 +219,11 @@ Open (signoff/pending):
   raised from 3 to 10 gave the same five survivors: the proof's limit of
   20 CPU seconds a mutant stayed as it was. The chip bench is locked, and
   an extra bench does not count at a release, so no test of the project's
-  can catch them there.
+  can catch them there. Run r20 repeated the check with the installed
+  command (1.6d): the same draw and the same survivors. The command's guide
+  gives the proof about a minute, while the command line of each
+  survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
+  proof log is empty.
 
   | Mutant | Change | Why no run catches it, and what stands in |
   |---|---|---|
@@ -244,10 +255,14 @@ Weaknesses found and not yet answered:
   delays the early gates with 259 small buffers. The tree above the gates,
   which runs in every clock, takes 9.0 mW of the clock network's 13.9 mW in
   r19.
-- The MAC, operand and equalizer pipeline gates open in every streaming
-  clock, so they save power only while the datapath waits. The workload
-  spends 81% of its clocks in DP_RESET; while streaming, run r17 expects
-  the gates to save about 24 mW of the core's 81 mW, which no run measured.
+- The clock gates save little while the chip streams. Sign-off's workload
+  spends 81% of its clocks in DP_RESET, where the gates take power from
+  94.3 mW to 42.3 mW. Over the streaming part of the same run, release 1.2
+  takes 161.9 mW against release 1.1's 172.3 mW (run r20), where run r17
+  expected a saving of about 24 mW. The MAC, operand and equalizer
+  pipeline gates open in every streaming clock, most other gates in a large
+  share of them, and the tree below the gates has 1,419 leaf buffers
+  against 975, which take 22.3 mW while streaming.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
@@ -275,7 +290,8 @@ Weaknesses found and not yet answered:
   (776.7, 787.3) and (776.7, 789.0) um, at a cumulative ratio of 200.08
   against the rule's 200 (Ant.b, counted up to TopMetal2). On r11 it had
   marked three nets, at 200.6 to 205.2. The kit's own deck, which sign-off
-  runs, passes it.
+  runs, passes it, and sign-off's notes on closing (IHP SG13G2) let a ratio
+  of up to 220 stand under the stricter copy.
 
 ## Using the repository
 
@@ -297,7 +313,10 @@ floorplan check.
 and four-state checks, the whole sign-off run, and then the clock and layout
 checks on its parasitics and currents. `make release` does the same with
 sign-off's release bars, under which any open item fails, and
-`make signoff RECORD=1` writes the run's figures to runs/signoff.csv. Set
+`make signoff RECORD=1` writes the run's figures to runs/signoff.csv.
+`make streaming-power`, after `make signoff`, gives the power, IR drop and
+current density of the built layout over the streaming part of the
+workload run. Set
 `THREADS` to pin the thread count (default 4); a build repeats exactly only at
 one thread count. Stages rerun when the content of their inputs changes.
 `build/` holds all results and is not committed.
