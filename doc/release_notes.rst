@@ -89,7 +89,8 @@ What was not checked
   10.4 mW there, where run r17 expected about 24 mW. IR drop (0.40%) and
   current density (96.5% of the limit, a bound) stay within the
   specification's limits while streaming.
-- No second clone was built to the GDS for release 1.2.
+- A second fresh clone was built to the GDS (run r21) and gave r19's
+  databases byte for byte, but ran no sign-off of its own.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck was run by hand on the GDS, as for release 1.1.

@@ -126,8 +126,8 @@ DP_RESET.
 Not run
 -------
 
-No second clone was built to the GDS, so the repeatability of the routed
-and final databases rests on release 1.1's runs and on the equal databases
-up to the clock tree. The stricter antenna deck was run by hand on the GDS
-(README). The power while streaming alone was not measured in this run (see
-run r20).
+No second clone was built to the GDS in this run, so the repeatability of
+the routed and final databases rested on release 1.1's runs and on the
+equal databases up to the clock tree until run r21 built one. The stricter
+antenna deck was run by hand on the GDS (README). The power while streaming
+alone was not measured in this run (see run r20).

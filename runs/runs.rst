@@ -30,6 +30,7 @@ r17  f2cd68c  analysis of r15      n/a     n/a     n/a      n/a       n/a       
 r18  ad8acbb  clock stage trials   -0.02   n/a     -0.01    n/a       n/a           n/a        r18_gated_clock_tree.rst
 r19  d7d3bfe  release, FAIL        +0.232  0       +0.064   0         0             1.09 mm2   r19_release.rst
 r20  075d864  streaming power      n/a     n/a     n/a      n/a       n/a           1.09 mm2   r20_streaming_power.rst
+r21  8424da4  GDS, other clone     +0.232  0       +0.064   0         not run       1.09 mm2   r21_second_clone.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -55,7 +56,10 @@ record of r19's own layout, which its clone renewed with ``--record --only``
 on the same databases before the release sign-off.
 r20 measures the power, IR drop and current density of r15's and r19's
 layouts over the streaming part of the workload run, and repeats the mutant
-check on commit 8424da4 with the same result as r19.
+check on commit 8424da4 with the same result as r19. r21 is a second
+fresh clone built to the GDS, with r19's databases byte for byte; its row
+gives r19's sign-off figures, which hold for it because its databases are
+the same.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -185,13 +185,16 @@ Closed:
   its branch's even sample. Each check was seen to fail on a forced enable.
 - Power at the workload 42.3 mW in r19, against 94.3 mW in release 1.1, the
   goal of 85 mW and the aim of 50 mW from run r17.
+- Power, IR drop and current density while streaming (`make
+  streaming-power`, run r20): 161.9 mW, 0.40% and 96.5% of the limit on
+  r19's layout, against 172.3 mW for release 1.1.
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
   2,450 ns, alone, together and with rst_n, in mid-traffic.
-- Repeatable builds: in release 1.2 the synthesized netlist and the placed
-  and clock-tree databases of r19 equal, byte for byte, those of the same
-  commit built in the working folder at 8 threads. Release 1.1 showed the
-  same from synthesis to the final database (runs r08 to r16).
+- Repeatable builds: in release 1.2 a second fresh clone built to the GDS
+  at 8 threads (run r21) gave every database and the DEF of r19 byte for
+  byte, and a GDS that differs only in its time stamps (strmcmp equal).
+  Release 1.1 showed the same (runs r08 to r16).
 - The clock stage balances the tree through the gates (run r18): core skew
   0.468 ns, insertion 2.983 ns, clk_div2 registers 2.872 ns and out_clk at
   its pad input 2.982 ns at the slow corner in r19.
