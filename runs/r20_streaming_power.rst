@@ -110,6 +110,16 @@ ran holds it to 20 CPU seconds, and each proof log is empty::
 
     prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof4.blif; strash; miter proof.aig; ... dprove ...'
 
+The guide also sets aside a mutant that shows only when a clock gate's
+test pin rises, where [[inserted]] holds that input at 0. The
+configuration holds the scan_en port at 0, and scan_en reaches every
+gate's SCE pin through its input pad. Two trials added one more
+[[inserted]] entry in a scratch configuration that includes the project's,
+one holding ``sg13g2_slgcp_1/SCE`` at 0 and one holding the pad's core
+output ``u_pad_scan_en.u_cell/p2c`` at 0, and ran ``--only mutants -j 8``.
+Both gave 25 of 30 with survivor 17 still standing, so neither entry was
+kept.
+
 The row in signoff/pending stays, with this run named. The same run's
 other checks, without the release bars and without mutants, passed again
 on r19's layout: 26 checks, with frozen and rebuilt not applicable. drc was
