@@ -226,7 +226,9 @@ Open (signoff/pending):
   command (1.6d): the same draw and the same survivors. The command's guide
   gives the proof about a minute, while the command line of each
   survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
-  proof log is empty.
+  proof log is empty. Two trials that also held the gates' SCE pin, and
+  then the scan_en pad's output, at 0 under [[inserted]] left survivor 17
+  standing, so neither entry was kept.
 
   | Mutant | Change | Why no run catches it, and what stands in |
   |---|---|---|
