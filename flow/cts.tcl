@@ -148,14 +148,19 @@ foreach iterm [$trunk_net getITerms] {
 }
 
 # Build the trees below the trunk. The kit's fanout limit of 8 binds clock
-# nets too, so a leaf takes at most 8 sinks. The nets go in as plain text,
-# since the tree builder looks up each word as it stands, and a Tcl list
-# escapes the backslashes of names from generate blocks once more.
+# nets too, so a leaf takes at most 8 sinks, about 25 fF of clock pins and
+# a short wire. Left to itself the tree builder drives such a leaf with a
+# buf_16; a buf_4 gives the registers a clock slew of 0.07 ns on average
+# and 0.22 ns at most at the slow corner, before routing (run r22). The
+# nets go in as plain text, since the tree builder looks up each word as it
+# stands, and a Tcl list escapes the backslashes of names from generate
+# blocks once more.
 clock_tree_synthesis \
   -clk_nets [join $clock_nets " "] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 \
@@ -196,6 +201,53 @@ foreach net [$block getNets] {
   }
   utl::info FLW 63 "Clock net [$net getName] split from [llength $loads] loads into $groups groups."
 }
+
+# Size the buffers below the clock gates to their loads. The tree builder
+# gives each gate's net one buffer of the root's size, and that buffer four
+# to six leaf buffers of the same size, each with at most 8 registers. The
+# leaves toggle whenever their gate is open: in run r19, 1,302 buf_16
+# leaves below the gates took 18.1 mW of the 32.7 mW clock power while the
+# chip streamed. Buffers that drive only registers become buf_4, and those
+# that drive buffers buf_8 (run r22).
+set leaf_master [$db findMaster sg13g2_buf_4]
+set inner_master [$db findMaster sg13g2_buf_8]
+set resized_leaves 0
+set resized_inner 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      set drives_buffers 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          set drives_buffers 1
+        }
+      }
+      if {$drives_buffers} {
+        $inst swapMaster $inner_master
+        incr resized_inner
+        lappend pending $output
+      } else {
+        $inst swapMaster $leaf_master
+        incr resized_leaves
+      }
+    }
+  }
+}
+utl::info FLW 133 "Below the clock gates, $resized_inner buffers resized to buf_8 and $resized_leaves leaves to buf_4."
 
 # Clock the divider flop from the clk pad through a branch of its own. On a
 # leaf of the register tree it sees clk at about 2.7 ns, and the registers on
