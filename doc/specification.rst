@@ -450,8 +450,12 @@ slow corner).
 The tree is balanced through the gates. The clock stage splits the
 registers of each gate into groups of at most 32 by place, each behind a
 copy of the gate at its centre, so that every gate leads its registers by
-about the same 0.5 to 0.6 ns at the slow corner (268 gates in the layout for
-the 84 of the RTL). The tree builder then takes the gates as sinks. The mean
+about the same 0.5 to 0.7 ns at the slow corner (268 gates in the layout for
+the 84 of the RTL). The tree builder then takes the gates as sinks. Below
+each gate one buf_8 drives the leaf buffers, each a buf_4 with at most 8
+registers, and the ungated registers' clusters have buf_4 leaves too; the
+tree builder's own choice for these leaves, the buf_16, took 18 mW while
+the chip streamed in run r19 (run r22). The mean
 flop arrival is set at the tenth latest gate's registers; the gates later
 than that take their clock one level higher up their branch through a tap
 buffer of their own, and delay buffers ahead of every other gate bring its
