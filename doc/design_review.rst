@@ -315,9 +315,10 @@ names the test or run that shows it holds.
        at the root of the ungated tree bring every group to the latest
        one's mean. The ten latest gates take their clock one level higher
        through a tap buffer of their own.
-     - Run r18 (eight trials of the clock stage), and in the release run
-       r19 sign-off's clock items and the project's clock check: skew
-       0.468 ns, insertion 2.983 ns at the slow corner.
+     - Run r18 (eight trials of the clock stage), and in the release runs
+       r19 and r23 sign-off's clock items and the project's clock check:
+       skew 0.468 and 0.493 ns, insertion 2.983 and 3.069 ns at the slow
+       corner.
    * - G3
      - Gates moved onto nets far up the tree pile onto the same nets: 32
        error-file gates on one net add up to 1 pF, slow every register on
@@ -329,8 +330,8 @@ names the test or run that shows it holds.
        net with room for one more load, so the long wire loads the tap
        buffer and not the tree.
      - Sign-off's electrical items (fanout, capacitance, slew) and clock
-       items, all passing in run r19 (worst fanout 8, clock-pin slew
-       75 ps).
+       items, all passing in runs r19 and r23 (worst fanout 8, clock-pin
+       slew 75 ps and, with r23's buf_4 leaves, 123 ps against 150 ps).
    * - G4
      - A valid, request or macro-enable bit behind a gate that is shut in
        DP_RESET would not be cleared by dp_rst, so a TRAIN read or a macro

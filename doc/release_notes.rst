@@ -4,21 +4,23 @@ Gaura-WPMR release notes
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with clock gates on its register banks, for
-power at the workload. Function, ports, pinout, the frozen outline and the
-specification's targets are those of release 1.1. It is not signed off:
-its release run r19 (commit d7d3bfe, built from an empty folder) ended in
-SIGNOFF FAIL on the mutant bar over all modules, 25 of 30 against 26, with
-the other 29 checks and every own check passing. Release 1.1 at commit
-f2cd68c remains the signed-off release.
+Release 1.2 is release 1.1 with clock gates on its register banks and clock
+leaves sized to their loads, for power. Function, ports, pinout, the frozen
+outline and the specification's targets are those of release 1.1. It is not
+signed off: its release run r23 (commit 68b75c0, built from an empty
+folder) ended in SIGNOFF FAIL on the mutant bar over all modules, 25 of 30
+against 26, with the other 29 checks and every own check passing. Its
+first release run, r19 (commit d7d3bfe, before the leaf change), ended the
+same way. Release 1.1 at commit f2cd68c remains the signed-off release.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power at the workload fell from 94.3 mW to 42.3 mW (run r17's aim: 50 mW,
-  the goal in signoff/gaura_wpmr.toml: 85 mW). Run r17 took release 1.1's
-  power apart by register bank first: 81% of the workload's clocks are spent
-  in DP_RESET with every register clocked.
+- Power at the workload fell from 94.3 mW to 37.9 mW (run r17's aim: 50 mW,
+  the goal in signoff/gaura_wpmr.toml: 85 mW), and while the chip streams
+  from 172.3 mW to 147.0 mW. Run r17 took release 1.1's power apart by
+  register bank first: 81% of the workload's clocks are spent in DP_RESET
+  with every register clocked.
 - The RTL has 84 clock gates, where release 1.1 had 5: the delay lines,
   MACs, operand, job-queue, pending and output registers of the filter tree,
   the equalizer's error file, window and pipelines, and the slicer. The
@@ -30,6 +32,11 @@ Changes since release 1.1
   behind copies of the gate (268 gates in the layout), balances the tree
   through them with delay buffers, puts the divider next to its clock
   buffer and keeps the repairs off its output (run r18).
+- The clock stage drives the registers through buf_4 leaves, below the
+  gates and in the ungated tree's clusters, with a buf_8 after each gate,
+  where the tree builder put buf_16 (run r22). This took the clock network
+  from 13.9 to 9.4 mW at the workload and from 32.7 to 18.0 mW while
+  streaming, and the standard-cell area from 1.091 to 1.040 mm².
 - The floorplan check lists a miss that signoff/pending names under its own
   key instead of failing on it, and fails on a listed row under which
   nothing fails.
@@ -37,31 +44,32 @@ Changes since release 1.1
   analysis scripts (tests/power/) and design review cases G1 to G8.
 
 ================================  ===================  ===================
-Figure                            Release 1.1 (r15)    Release 1.2 (r19)
+Figure                            Release 1.1 (r15)    Release 1.2 (r23)
 ================================  ===================  ===================
-Power at the workload             94.3 mW              42.3 mW
-Power while streaming (r20)       172.3 mW             161.9 mW
-Clock network                     36.3 mW              13.9 mW
-Sequential cells                  38.2 mW              9.1 mW
+Power at the workload             94.3 mW              37.9 mW
+Power while streaming             172.3 mW (r20)       147.0 mW
+Clock network                     36.3 mW              9.4 mW
+Sequential cells                  38.2 mW              9.0 mW
 Combinational cells               5.7 mW               5.5 mW
 Synthesized cells                 56,052               51,327
-Standard-cell area                1.097 mm²            1.091 mm²
-Setup, slow (internal)            +0.428 ns            +0.572 ns
-Setup, slow (soft outputs)        +0.320 ns            +0.232 ns
-Hold, fast                        +0.0437 ns           +0.0642 ns
-Core skew, slow                   0.454 ns             0.468 ns
-Insertion, slow                   2.934 ns             2.983 ns
-Port skew in scan_shift           0.960 ns             1.047 ns
+Standard-cell area                1.097 mm²            1.040 mm²
+Setup, slow (internal)            +0.428 ns            +0.485 ns
+Setup, slow (soft outputs)        +0.320 ns            +0.295 ns
+Hold, fast                        +0.0437 ns           +0.0414 ns
+Core skew, slow                   0.454 ns             0.493 ns
+Insertion, slow                   2.934 ns             3.069 ns
+Port skew in scan_shift           0.960 ns             1.027 ns
+Worst clock-pin slew, typical     129 ps               123 ps
 Clock gates                       5                    268
-Clock buffers                     1,358                2,146
-Hold cells                        0.69%                1.04%
+Clock buffers                     1,358                2,223
+Hold cells                        0.69%                0.97%
 ================================  ===================  ===================
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r19 at 8 threads in a fresh clone with an
-empty build folder (runs/r19_release.rst).
+All of the following ran in run r23 at 8 threads in a fresh clone with an
+empty build folder (runs/r23_release.rst).
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of
@@ -72,11 +80,11 @@ empty build folder (runs/r19_release.rst).
   four-state simulation after reset, the clock check with the SRAM
   clock-arrival and hold table, TopMetal2 spacing beside wide lines, and
   supply current density.
-- ``make handoff`` and ``make handoff-check`` on the r19 layout, the clock
+- ``make streaming-power`` on the r23 layout.
+- ``make handoff`` and ``make handoff-check`` on the r23 layout, the clock
   report and the latency report.
 - In the working folder: ``make ci``, with the unit tests of the gates and
-  their failing trials, and the same synthesized, placed and clock-tree
-  databases as the release clone's.
+  their failing trials.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -84,13 +92,11 @@ What was not checked
 - No silicon exists. Every figure is from the tools named in the run
   records.
 - Power is an estimate at the typical corner, from the workload's activity
-  without cell delays. Run r20 measured the streaming part of the same run
-  on the layouts of r15 and r19 (``make streaming-power``): the gates save
-  10.4 mW there, where run r17 expected about 24 mW. IR drop (0.40%) and
-  current density (96.5% of the limit, a bound) stay within the
-  specification's limits while streaming.
-- A second fresh clone was built to the GDS (run r21) and gave r19's
-  databases byte for byte, but ran no sign-off of its own.
+  without cell delays, over the whole workload run or over its streaming
+  part (200 to 238 us). No other traffic was measured.
+- No second clone of r23 was routed. Run r21 built r19 in a second clone
+  and gave its databases byte for byte; r23's placed database equals
+  r19's and its clock-tree database that of run r22's trial C.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck was run by hand on the GDS, as for release 1.1.
@@ -99,12 +105,13 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These stand in the README with their figures: the narrow window of the
-divider's clock (0.15 ns on sign-off's port skew in r19), the divider left
-out of the core skew, the larger clock tree above the gates (9.0 mW of the
-clock network's 13.9 mW), the small saving while streaming (161.9 mW
-against 172.3 mW), the MAC gates' three clocks into DP_RESET, the stricter
-antenna deck's one net at 200.08 against 200, and the others that release
-1.1 listed.
+divider's clock (0.17 ns on sign-off's port skew in r23), the divider left
+out of the core skew, the larger clock tree above the gates (6.9 mW of the
+clock network's 9.4 mW), the small share of the streaming saving that the
+gates themselves give, the clock-pin slew of 123 ps against 150 ps where a
+small gate's registers lie far apart, the current density bound of 99.3%
+on VSS Metal2 while streaming, the MAC gates' three clocks into DP_RESET,
+and the others that release 1.1 listed.
 
 Release 1.1
 -----------

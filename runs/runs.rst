@@ -31,6 +31,8 @@ r18  ad8acbb  clock stage trials   -0.02   n/a     -0.01    n/a       n/a       
 r19  d7d3bfe  release, FAIL        +0.232  0       +0.064   0         0             1.09 mm2   r19_release.rst
 r20  075d864  streaming power      n/a     n/a     n/a      n/a       n/a           1.09 mm2   r20_streaming_power.rst
 r21  8424da4  GDS, other clone     +0.232  0       +0.064   0         not run       1.09 mm2   r21_second_clone.rst
+r22  9d7fbf1  clock stage trials   n/a     n/a     n/a      n/a       n/a           n/a        r22_leaf_buffers.rst
+r23  68b75c0  release, FAIL        +0.295  0       +0.041   0         0             1.04 mm2   r23_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -59,7 +61,11 @@ layouts over the streaming part of the workload run, and repeats the mutant
 check on commit 8424da4 with the same result as r19. r21 is a second
 fresh clone built to the GDS, with r19's databases byte for byte; its row
 gives r19's sign-off figures, which hold for it because its databases are
-the same.
+the same. r22 is four trials of the clock stage on r19's placed database
+with smaller leaf buffers, judged on the stage's own figures and an
+estimate of the clock power. r23 is the release run of release 1.2 with
+the leaves of r22's trial C, from an empty folder; like r19 it failed on
+the mutant bar alone, with the record renewed from its own layout.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
@@ -68,6 +74,7 @@ layout, without the release bars (the command refuses --record with
 Runs r09 to r13 were held to the figures of r08 within 2% (all 30 figures),
 and later runs were held to r14's until r19 renewed the file from its own
 layout (power 42.3 mW, synthesized cells 51,295, setup +0.232 ns, hold
-+0.0642 ns). In r08, r09 and r10 the second clone,
++0.0642 ns), and r23 renewed it again from its own (power 37.9 mW, cell
+area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns). In r08, r09 and r10 the second clone,
 rebuilt in another folder, gave byte-identical routed and final databases,
 and so did r11 and r12 at 7 and 8 threads.

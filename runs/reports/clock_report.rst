@@ -1,10 +1,10 @@
-.. Written by tests/checks/clocks.py (make clock-report) from run r19, commit d7d3bfe.
+.. Written by tests/checks/clocks.py (make clock-report) from run r23, commit 68b75c0.
 
 =====================
-Clock report, run r19
+Clock report, run r23
 =====================
 
-This report was written by tests/checks/clocks.py from the final database of run r19 (commit d7d3bfe,
+This report was written by tests/checks/clocks.py from the final database of run r23 (commit 68b75c0,
 6_final.odb) and the parasitics of its sign-off run (fast_1p32V_m40C.spef, slow_1p08V_125C.spef). OpenROAD
 26Q2 timed each mode with constraints/func.sdc or constraints/scan_capture.sdc, one corner a session, at the
 slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the constraints' 5% derate. Regenerate
@@ -37,26 +37,26 @@ arrival at the pad pin of the port, after the output pad into 10 pF.
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 Mode          Corner  Clock     From               Sinks           Earliest (ns)  Insertion (ns)  Skew (ns)  Worst pin slew (ns)
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
-func          slow    clk       clk pad            6873 (15 SRAM)  2.515          2.983           0.468      0.107
-func          slow    adc_clk   adc_clk pad        145             1.033          1.046           0.012      0.038
-func          slow    spi_sclk  spi_sclk pad       50              0.955          0.963           0.008      0.038
-func          slow    clk_div2  clk pad, divider   10              2.870          2.872           0.002      0.031
-func          slow    out_clk   clk pad, divider   port            7.737          7.737           n/a        3.749
-func          fast    clk       clk pad            6873 (15 SRAM)  1.115          1.321           0.206      0.057
-func          fast    adc_clk   adc_clk pad        145             0.424          0.434           0.011      0.017
-func          fast    spi_sclk  spi_sclk pad       50              0.390          0.397           0.007      0.017
-func          fast    clk_div2  clk pad, divider   10              1.236          1.237           0.002      0.013
-func          fast    out_clk   clk pad, divider   port            3.282          3.282           n/a        1.730
-scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.515          2.983           0.468      0.107
-scan_capture  slow    adc_clk   clk pad, test mux  145             2.760          2.772           0.013      0.038
-scan_capture  slow    spi_sclk  clk pad, test mux  50              2.644          2.652           0.008      0.038
-scan_capture  slow    clk_div2  clk pad, test mux  10              2.843          2.845           0.002      0.031
-scan_capture  slow    out_clk   clk pad, divider   port            7.737          7.737           n/a        3.749
-scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.115          1.321           0.206      0.057
-scan_capture  fast    adc_clk   clk pad, test mux  145             1.204          1.214           0.011      0.017
-scan_capture  fast    spi_sclk  clk pad, test mux  50              1.159          1.166           0.007      0.017
-scan_capture  fast    clk_div2  clk pad, test mux  10              1.260          1.262           0.002      0.013
-scan_capture  fast    out_clk   clk pad, divider   port            3.282          3.282           n/a        1.730
+func          slow    clk       clk pad            6873 (15 SRAM)  2.576          3.069           0.493      0.202
+func          slow    adc_clk   adc_clk pad        145             1.048          1.062           0.014      0.038
+func          slow    spi_sclk  spi_sclk pad       50              0.952          0.959           0.007      0.038
+func          slow    clk_div2  clk pad, divider   10              2.936          2.937           0.001      0.031
+func          slow    out_clk   clk pad, divider   port            7.836          7.836           n/a        3.749
+func          fast    clk       clk pad            6873 (15 SRAM)  1.122          1.347           0.225      0.076
+func          fast    adc_clk   adc_clk pad        145             0.429          0.442           0.012      0.017
+func          fast    spi_sclk  spi_sclk pad       50              0.388          0.394           0.006      0.017
+func          fast    clk_div2  clk pad, divider   10              1.264          1.266           0.002      0.013
+func          fast    out_clk   clk pad, divider   port            3.321          3.321           n/a        1.730
+scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.576          3.069           0.493      0.202
+scan_capture  slow    adc_clk   clk pad, test mux  145             2.787          2.801           0.014      0.038
+scan_capture  slow    spi_sclk  clk pad, test mux  50              2.764          2.771           0.007      0.038
+scan_capture  slow    clk_div2  clk pad, test mux  10              2.979          2.981           0.002      0.031
+scan_capture  slow    out_clk   clk pad, divider   port            7.836          7.836           n/a        3.749
+scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.122          1.347           0.225      0.076
+scan_capture  fast    adc_clk   clk pad, test mux  145             1.219          1.231           0.012      0.017
+scan_capture  fast    spi_sclk  clk pad, test mux  50              1.204          1.211           0.006      0.017
+scan_capture  fast    clk_div2  clk pad, test mux  10              1.293          1.294           0.002      0.013
+scan_capture  fast    out_clk   clk pad, divider   port            3.321          3.321           n/a        1.730
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 
 Divided clock
@@ -68,10 +68,10 @@ largest difference between one of them and a clk register that launches into its
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 Mode          Corner  Divider flop (ns)  Registers on   Registers (ns)  Launching registers (ns)  Skew (ns)  out_clk at pad input (ns)  out_clk at port (ns)
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
-func          slow    1.780              clk_div2 fall  2.870 to 2.872  10, 2.863 to 2.869        0.009      2.982                      7.737
-func          fast    0.787              clk_div2 fall  1.236 to 1.237  10, 1.292 to 1.296        0.060      1.280                      3.282
-scan_capture  slow    1.780              clk rise       2.843 to 2.845  10, 2.863 to 2.869        0.026      2.982                      7.737
-scan_capture  fast    0.787              clk rise       1.260 to 1.262  10, 1.292 to 1.296        0.035      1.280                      3.282
+func          slow    1.885              clk_div2 fall  2.936 to 2.937  10, 2.889 to 3.045        0.108      3.080                      7.836
+func          fast    0.827              clk_div2 fall  1.264 to 1.266  10, 1.286 to 1.347        0.082      1.319                      3.321
+scan_capture  slow    1.885              clk rise       2.979 to 2.981  10, 2.889 to 3.045        0.092      3.080                      7.836
+scan_capture  fast    0.827              clk rise       1.293 to 1.294  10, 1.286 to 1.347        0.053      1.319                      3.321
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 
 Hold cells
@@ -85,11 +85,11 @@ one at out_clk moves margin between setup and hold at the host.
 =============================  =====  ==========  ==================
 Cells                          Count  Area (um2)  Share of cell area
 =============================  =====  ==========  ==================
-hold\* from repair_timing      627    10268       0.94%
-\*_delay from the clock stage  63     1027        0.09%
+hold\* from repair_timing      550    9010        0.87%
+\*_delay from the clock stage  63     1027        0.10%
 other delay cells              0      0           0.00%
-all hold cells                 690    11295       1.04%
-standard cells                        1087521     100%
+all hold cells                 613    10037       0.97%
+standard cells                        1036723     100%
 =============================  =====  ==========  ==================
 
 SRAM boundaries
@@ -105,30 +105,30 @@ Setup slack at the slow corner, parasitics extracted slow_1p08V_125C.spef:
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)       DOUT capture: n, clock (ns)  Setup out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
-L3      2.555 to 2.555   23, 2.790 to 2.950             33, 2.812 to 2.949          +2.793 (B_MEN)      32, 2.862 to 2.892           +1.528 (ram_word[2])
-L4      2.526 to 2.527   24, 2.790 to 2.950             33, 2.816 to 2.949          +2.715 (B_MEN)      32, 2.859 to 2.880           +1.548 (ram_word[29])
-L5      2.551 to 2.553   25, 2.790 to 2.950             33, 2.901 to 2.949          +2.491 (B_MEN)      32, 2.879 to 2.946           +1.549 (ram_word[4])
-HIST    2.515 to 2.571   25, 2.788 to 2.950             33, 2.788 to 2.949          +1.817 (B_MEN)      32, 2.819 to 2.841           +1.523 (hist_data[28])
-TAPE    2.523 to 2.528   25, 2.691 to 2.961             65, 2.847 to 2.949          +1.285 (B_MEN)      32, 2.847 to 2.932           +1.641 (tap_even[3])
-TAPO    2.597 to 2.601   25, 2.691 to 2.961             67, 2.791 to 2.973          +1.576 (B_DIN[27])  32, 2.881 to 2.925           +1.548 (tap_odd[22])
-OUTBUF  2.550 to 2.550   9, 2.859 to 2.862              9, 2.859 to 2.886           +5.561 (A_MEN)      9, 2.732 to 2.886            +1.553 (read_word[8])
-TRAIN   2.656            10, 2.796 to 2.961             16, 2.845 to 2.927          +5.375 (A_MEN)      16, 2.960 to 2.971           +1.774 (train_word[8])
+L3      2.633 to 2.634   23, 2.822 to 2.952             33, 2.923 to 3.047          +3.007 (B_MEN)      32, 2.933 to 3.020           +1.528 (ram_word[2])
+L4      2.654 to 2.655   24, 2.826 to 2.978             33, 2.923 to 3.008          +3.001 (B_MEN)      32, 2.930 to 2.989           +1.500 (ram_word[31])
+L5      2.616 to 2.618   25, 2.824 to 2.974             33, 2.923 to 3.029          +2.713 (B_MEN)      32, 2.954 to 3.019           +1.558 (ram_word[29])
+HIST    2.576 to 2.651   25, 2.826 to 2.972             33, 2.867 to 2.970          +2.064 (B_MEN)      32, 2.917 to 2.973           +1.490 (hist_data[13])
+TAPE    2.640 to 2.642   25, 2.671 to 2.973             65, 2.903 to 3.006          +1.548 (B_MEN)      32, 2.903 to 3.005           +1.571 (tap_even[3])
+TAPO    2.695 to 2.701   25, 2.671 to 2.973             67, 2.826 to 3.068          +1.908 (B_DIN[26])  32, 2.850 to 3.014           +1.422 (tap_odd[9])
+OUTBUF  2.685 to 2.686   9, 3.006 to 3.009              9, 2.995 to 3.006           +5.625 (A_MEN)      9, 2.700 to 3.044            +1.395 (read_word[8])
+TRAIN   2.641            10, 2.826 to 2.943             16, 2.963 to 3.063          +5.708 (A_DIN[12])  16, 2.904 to 2.975           +1.757 (train_word[1])
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 
 Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
 
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
+======  ===============  =============================  ==========================  ==================  ===========================  =======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Hold in (ns)        DOUT capture: n, clock (ns)  Hold out (ns)
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
-L3      1.142            23, 1.237 to 1.306             33, 1.240 to 1.305          +0.075 (B_DIN[18])  32, 1.266 to 1.281           +1.638 (ram_word[16])
-L4      1.136            24, 1.237 to 1.306             33, 1.246 to 1.305          +0.102 (B_DIN[6])   32, 1.268 to 1.280           +1.635 (ram_word[17])
-L5      1.139            25, 1.237 to 1.306             33, 1.282 to 1.305          +0.078 (B_ADDR[2])  32, 1.278 to 1.300           +1.617 (ram_word[27])
-HIST    1.122 to 1.144   25, 1.237 to 1.306             33, 1.243 to 1.305          +0.084 (B_DIN[31])  32, 1.247 to 1.264           +1.637 (hist_data[23])
-TAPE    1.115 to 1.117   25, 1.196 to 1.306             65, 1.255 to 1.305          +0.064 (B_DIN[31])  32, 1.255 to 1.300           +1.631 (tap_even[20])
-TAPO    1.160 to 1.161   25, 1.196 to 1.306             67, 1.237 to 1.305          +0.069 (B_DIN[31])  32, 1.271 to 1.299           +1.652 (tap_odd[1])
-OUTBUF  1.146            9, 1.286 to 1.289              9, 1.286 to 1.292           +0.077 (A_ADDR[6])  9, 1.223 to 1.295            +1.680 (read_word[0])
-TRAIN   1.173            10, 1.244 to 1.312             16, 1.253 to 1.304          +0.079 (A_DIN[1])   16, 1.317 to 1.321           +1.555 (train_word[0])
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
+======  ===============  =============================  ==========================  ==================  ===========================  =======================
+L3      1.176            23, 1.252 to 1.308             33, 1.294 to 1.310          +0.068 (B_ADDR[0])  32, 1.272 to 1.298           +1.648 (ram_word[15])
+L4      1.190            24, 1.252 to 1.324             33, 1.293 to 1.297          +0.090 (B_DIN[15])  32, 1.271 to 1.289           +1.670 (ram_word[17])
+L5      1.166            25, 1.252 to 1.312             33, 1.294 to 1.308          +0.077 (B_ADDR[0])  32, 1.278 to 1.304           +1.633 (ram_word[18])
+HIST    1.122 to 1.179   25, 1.252 to 1.310             33, 1.256 to 1.294          +0.109 (B_DIN[31])  32, 1.257 to 1.289           +1.663 (hist_data[30])
+TAPE    1.151            25, 1.190 to 1.309             65, 1.266 to 1.306          +0.100 (B_DIN[20])  32, 1.266 to 1.296           +1.669 (tap_even[22])
+TAPO    1.179 to 1.181   25, 1.190 to 1.309             67, 1.237 to 1.322          +0.041 (B_DIN[6])   32, 1.237 to 1.303           +1.667 (tap_odd[21])
+OUTBUF  1.201            9, 1.333 to 1.335              9, 1.326 to 1.333           +0.099 (A_DIN[7])   9, 1.202 to 1.346            +1.681 (read_word[0])
+TRAIN   1.178            10, 1.256 to 1.306             16, 1.276 to 1.325          +0.097 (A_DIN[1])   16, 1.261 to 1.285           +1.587 (train_word[15])
+======  ===============  =============================  ==========================  ==================  ===========================  =======================
 
 Not covered
 -----------
