@@ -100,11 +100,15 @@ What was not checked
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck was run by hand on the GDS, as for release 1.1.
+  It marks three nets into OUTBUF's pins, one of them (A_ADDR[2]) at a
+  ratio of 280.6, over the 220 that sign-off's notes on closing let stand.
+  The kit's deck, which sign-off runs, passes them.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-These stand in the README with their figures: the narrow window of the
+These stand in the README with their figures: the stricter antenna deck's
+net at 280.6 into OUTBUF, the narrow window of the
 divider's clock (0.17 ns on sign-off's port skew in r23), the divider left
 out of the core skew, the larger clock tree above the gates (6.9 mW of the
 clock network's 9.4 mW), the small share of the streaming saving that the

@@ -78,7 +78,7 @@ Fix
 flow/cts.tcl (commit 9d7fbf1) builds the trees with
 ``-sink_clustering_buffer sg13g2_buf_4`` and then resizes, below every
 gate, each buf_16 that drives buffers to a buf_8 and each that drives only
-registers to a buf_4 (trial C). The release run that follows builds the
+registers to a buf_4 (trial C). The release run r23 builds the
 whole flow with it.
 
 Not run

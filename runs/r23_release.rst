@@ -147,6 +147,23 @@ Not run
 
 No second clone of 9d7fbf1 was built to the GDS, so the repeatability of
 the routed and final databases rests on run r21 (release 1.2 before the
-leaf change) and on the equal databases up to the clock tree. The stricter
-antenna deck was not run on this GDS. Trials that keep a larger leaf where
-a gate's registers lie far apart were not run.
+leaf change) and on the equal databases up to the clock tree. Trials that
+keep a larger leaf where a gate's registers lie far apart were not run.
+
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck from sign-off's notes on closing (IHP
+SG13G2), which does not count a diode that only a higher metal joins, was
+run by hand on r23's GDS with KLayout at 4 threads (about 28 minutes). It
+marked three nets, each at two gates inside OUTBUF's outline at the height
+of the macro's pins B_DIN[18], A_ADDR[2] and B_DIN[12] on its east edge::
+
+    Ant.b  205.39  gates at (2843.6, 1111.7) and (2845.2, 1111.7) um, Metal4 ratio 187.7
+    Ant.b  280.59  gates at (2801.6, 1025.3) and (2803.2, 1025.3) um, Metal4 ratio 186.2
+    Ant.b  201.46  gates at (2839.4, 870.8) and (2841.4, 870.8) um, Metal4 ratio 164.2
+
+The notes let a ratio of up to 220 stand under this copy; 280.59 is over
+that. On r19 the copy marked one net at 200.08. The kit's own deck, which
+sign-off's antenna and drc checks run, passes all three. No repair was
+tried in this run.

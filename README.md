@@ -317,12 +317,17 @@ Weaknesses found and not yet answered:
   multiplier.
 - The kit's antenna deck counts a diode that only a higher metal joins. A
   copy of it that does not count such diodes was run by hand on the GDS of
-  r19 (not part of `make release`). It marked one net, with two gates at
-  (776.7, 787.3) and (776.7, 789.0) um, at a cumulative ratio of 200.08
-  against the rule's 200 (Ant.b, counted up to TopMetal2). On r11 it had
-  marked three nets, at 200.6 to 205.2. The kit's own deck, which sign-off
-  runs, passes it, and sign-off's notes on closing (IHP SG13G2) let a ratio
-  of up to 220 stand under the stricter copy.
+  r23 (not part of `make release`). It marked three nets, each at two
+  gates inside OUTBUF's outline, 11 to 53 um in from its pins B_DIN[18],
+  A_ADDR[2] and B_DIN[12] on its east edge: cumulative ratios 205.4, 280.6
+  and 201.5 against the rule's 200 (Ant.b, counted up to TopMetal2, most
+  of it on Metal4). Sign-off's notes on closing (IHP SG13G2) let a ratio
+  of up to 220 stand under the stricter copy, so A_ADDR[2] at 280.6 is over
+  what they allow. On r19 the same copy marked one net at 200.08, and on
+  r11 three at 200.6 to 205.2, two of them inside OUTBUF. The kit's own
+  deck, which sign-off runs, passes all of them. The route stage puts a
+  diode at every SRAM input pin, and the copy counts none on these three
+  nets; why was not looked into, and no repair was tried.
 
 ## Using the repository
 
