@@ -94,9 +94,8 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- No second clone of r23 was routed. Run r21 built r19 in a second clone
-  and gave its databases byte for byte; r23's placed database equals
-  r19's and its clock-tree database that of run r22's trial C.
+- A second fresh clone was built to the GDS (run r24) and gave r23's
+  databases byte for byte, but ran no sign-off of its own.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck was run by hand on the GDS, as for release 1.1.

@@ -145,10 +145,9 @@ shape, 0.29 um), against 96.5% in r20. At the workload the drops are
 Not run
 -------
 
-No second clone of 9d7fbf1 was built to the GDS, so the repeatability of
-the routed and final databases rests on run r21 (release 1.2 before the
-leaf change) and on the equal databases up to the clock tree. Trials that
-keep a larger leaf where a gate's registers lie far apart were not run.
+No second clone was built to the GDS in this run; run r24 built one
+afterwards and gave r23's databases byte for byte. Trials that keep a
+larger leaf where a gate's registers lie far apart were not run.
 
 Stricter antenna deck
 ---------------------

@@ -33,6 +33,7 @@ r20  075d864  streaming power      n/a     n/a     n/a      n/a       n/a       
 r21  8424da4  GDS, other clone     +0.232  0       +0.064   0         not run       1.09 mm2   r21_second_clone.rst
 r22  9d7fbf1  clock stage trials   n/a     n/a     n/a      n/a       n/a           n/a        r22_leaf_buffers.rst
 r23  68b75c0  release, FAIL        +0.295  0       +0.041   0         0             1.04 mm2   r23_release.rst
+r24  68b75c0  GDS, other clone     +0.295  0       +0.041   0         not run       1.04 mm2   r24_second_clone.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -65,7 +66,9 @@ the same. r22 is four trials of the clock stage on r19's placed database
 with smaller leaf buffers, judged on the stage's own figures and an
 estimate of the clock power. r23 is the release run of release 1.2 with
 the leaves of r22's trial C, from an empty folder; like r19 it failed on
-the mutant bar alone, with the record renewed from its own layout.
+the mutant bar alone, with the record renewed from its own layout. r24 is
+a second fresh clone of the same build, with r23's databases byte for
+byte; its row gives r23's sign-off figures.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -207,9 +207,9 @@ Closed:
 - Repeatable builds: in release 1.2 a second fresh clone built to the GDS
   at 8 threads (run r21) gave every database and the DEF of r19 byte for
   byte, and a GDS that differs only in its time stamps (strmcmp equal).
-  Release 1.1 showed the same (runs r08 to r16). For r23, the placed
-  database equals r19's and the clock-tree database that of run r22's
-  trial C, built in another folder; no second clone of r23 was routed.
+  Release 1.1 showed the same (runs r08 to r16). Run r24, a second fresh
+  clone built to the GDS beside r23's at 8 threads, gave every database
+  and the DEF of r23 byte for byte and a GDS equal by strmcmp.
 - The clock stage balances the tree through the gates (run r18): core skew
   0.493 ns, insertion 3.069 ns, clk_div2 registers 2.937 ns and out_clk at
   its pad input 3.080 ns at the slow corner in r23.
