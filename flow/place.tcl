@@ -24,6 +24,11 @@ utl::info FLW 40 "Global placement done after [expr {[clock seconds] - $start}] 
 # macro drives no long wire
 pull_to_macro_pins captures 20.0
 
+# Bring each SRAM pin's tie cell back beside its pin. Global placement left
+# OUTBUF's tie cells up to 370 um away, at the core's east edge, and their
+# long wires broke the antenna rule at the macro's gates.
+pull_to_macro_pins ties 20.0
+
 # Find the net that a pad drives into the core, or the one that drives it
 proc pad_net {name pin} {
   set iterm [[pad_cell $name] findITerm $pin]

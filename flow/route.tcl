@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Put an antenna diode beside each SRAM input and beside each gate that an
 # SRAM drives. The SRAM views carry no antenna values, so check_antennas
-# cannot see these nets. Inputs tied off next to their pin are left out.
+# cannot see these nets. Inputs tied off within 30 um of their pin are left
+# out, since the tie cell's own diffusion then protects a short wire.
 set diode_master [$db findMaster sg13g2_antennanp]
 set diode_count 0
 proc place_diode {net x y} {
@@ -34,7 +35,8 @@ foreach inst [$block getInsts] {
     }
     if {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+          && [pin_distance [$driver getInst] $iterm] <= 30.0} {
         continue
       }
       lassign [$iterm getAvgXY] found x y

@@ -25,8 +25,8 @@ proc pin_distance {inst iterm} {
 }
 
 # Move the cells that serve one SRAM pin alone next to that pin, antenna
-# diodes aside. Kind
-# "drivers" takes the buffers and delay cells that drive an input pin, kind
+# diodes aside. Kind "drivers" takes the buffers, delay cells and tie cells
+# that drive an input pin, kind "ties" the tie cells alone, and kind
 # "captures" the flops that take an output pin. Cells within reach stay.
 proc pull_to_macro_pins {kind reach} {
   set block [ord::get_db_block]
@@ -44,10 +44,11 @@ proc pull_to_macro_pins {kind reach} {
       set cells {}
       set pins [llength [lsearch -all -inline -not -regexp \
         [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}] {^sg13g2_antennanp}]]
-      if {$kind eq "drivers" && [$iterm isInputSignal]} {
+      if {$kind in {drivers ties} && [$iterm isInputSignal]} {
+        set pattern [expr {$kind eq "ties" ? {^sg13g2_tie} : {^sg13g2_(buf|dlygate|tie)}}]
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && $pins == 2
-            && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            && [regexp $pattern [[[$driver getInst] getMaster] getName]]} {
           lappend cells [$driver getInst]
         }
       } elseif {$kind eq "captures" && [$iterm isOutputSignal] && $pins == 2} {
