@@ -7,16 +7,17 @@ Release 1.2
 Release 1.2 is release 1.1 with clock gates on its register banks and clock
 leaves sized to their loads, for power. Function, ports, pinout, the frozen
 outline and the specification's targets are those of release 1.1. It is not
-signed off: its release run r23 (commit 68b75c0, built from an empty
+signed off: its release run r25 (commit dd58b77, built from an empty
 folder) ended in SIGNOFF FAIL on the mutant bar over all modules, 25 of 30
 against 26, with the other 29 checks and every own check passing. Its
-first release run, r19 (commit d7d3bfe, before the leaf change), ended the
-same way. Release 1.1 at commit f2cd68c remains the signed-off release.
+earlier release runs, r19 (commit d7d3bfe, before the leaf change) and r23
+(commit 68b75c0, before the tie cells were moved), ended the same way.
+Release 1.1 at commit f2cd68c remains the signed-off release.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power at the workload fell from 94.3 mW to 37.9 mW (run r17's aim: 50 mW,
+- Power at the workload fell from 94.3 mW to 37.8 mW (run r17's aim: 50 mW,
   the goal in signoff/gaura_wpmr.toml: 85 mW), and while the chip streams
   from 172.3 mW to 147.0 mW. Run r17 took release 1.1's power apart by
   register bank first: 81% of the workload's clocks are spent in DP_RESET
@@ -37,6 +38,12 @@ Changes since release 1.1
   where the tree builder put buf_16 (run r22). This took the clock network
   from 13.9 to 9.4 mW at the workload and from 32.7 to 18.0 mW while
   streaming, and the standard-cell area from 1.091 to 1.040 mm².
+- The placement stage moves each tie cell of an SRAM input next to its pin
+  after global placement, and the route stage puts a diode on a tied input
+  whose tie cell stands over 30 um away (run r25). Global placement had
+  left OUTBUF's 279 tie cells 260 to 373 um from their pins, and the
+  stricter antenna deck marked three of those wires in r23. It marks
+  nothing in r25, and the wiring is 3.6% shorter.
 - The floorplan check lists a miss that signoff/pending names under its own
   key instead of failing on it, and fails on a listed row under which
   nothing fails.
@@ -44,32 +51,33 @@ Changes since release 1.1
   analysis scripts (tests/power/) and design review cases G1 to G8.
 
 ================================  ===================  ===================
-Figure                            Release 1.1 (r15)    Release 1.2 (r23)
+Figure                            Release 1.1 (r15)    Release 1.2 (r25)
 ================================  ===================  ===================
-Power at the workload             94.3 mW              37.9 mW
+Power at the workload             94.3 mW              37.8 mW
 Power while streaming             172.3 mW (r20)       147.0 mW
 Clock network                     36.3 mW              9.4 mW
 Sequential cells                  38.2 mW              9.0 mW
 Combinational cells               5.7 mW               5.5 mW
 Synthesized cells                 56,052               51,327
 Standard-cell area                1.097 mm²            1.040 mm²
-Setup, slow (internal)            +0.428 ns            +0.485 ns
-Setup, slow (soft outputs)        +0.320 ns            +0.295 ns
-Hold, fast                        +0.0437 ns           +0.0414 ns
-Core skew, slow                   0.454 ns             0.493 ns
-Insertion, slow                   2.934 ns             3.069 ns
-Port skew in scan_shift           0.960 ns             1.027 ns
-Worst clock-pin slew, typical     129 ps               123 ps
+Setup, slow (internal)            +0.428 ns            +0.541 ns
+Setup, slow (soft outputs)        +0.320 ns            +0.250 ns
+Hold, fast                        +0.0437 ns           +0.0319 ns
+Core skew, slow                   0.454 ns             0.464 ns
+Insertion, slow                   2.934 ns             3.050 ns
+Port skew in scan_shift           0.960 ns             1.029 ns
+Worst clock-pin slew, typical     129 ps               115 ps
 Clock gates                       5                    268
 Clock buffers                     1,358                2,223
-Hold cells                        0.69%                0.97%
+Hold cells                        0.69%                0.94%
+Stricter antenna deck             3 nets over 200      none
 ================================  ===================  ===================
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r23 at 8 threads in a fresh clone with an
-empty build folder (runs/r23_release.rst).
+All of the following ran in run r25 at 8 threads in a fresh clone with an
+empty build folder (runs/r25_release.rst).
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of
@@ -80,9 +88,11 @@ empty build folder (runs/r23_release.rst).
   four-state simulation after reset, the clock check with the SRAM
   clock-arrival and hold table, TopMetal2 spacing beside wide lines, and
   supply current density.
-- ``make streaming-power`` on the r23 layout.
-- ``make handoff`` and ``make handoff-check`` on the r23 layout, the clock
+- ``make streaming-power`` on the r25 layout.
+- ``make handoff`` and ``make handoff-check`` on the r25 layout, the clock
   report and the latency report.
+- The stricter antenna deck, run by hand with KLayout on the r25 GDS: no
+  marker.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
 
@@ -94,24 +104,22 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- A second fresh clone was built to the GDS (run r24) and gave r23's
-  databases byte for byte, but ran no sign-off of its own.
+- No second clone of r25's build was compared with it. Run r24, a second
+  clone of r23's build, gave r23's databases byte for byte.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
-- The stricter antenna deck was run by hand on the GDS, as for release 1.1.
-  It marks three nets into OUTBUF's pins, one of them (A_ADDR[2]) at a
-  ratio of 280.6, over the 220 that sign-off's notes on closing let stand.
-  The kit's deck, which sign-off runs, passes them.
+- The stricter antenna deck is not part of ``make release``; it was run by
+  hand. Why global placement moved OUTBUF's tie cells away from their pins
+  was not traced.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-These stand in the README with their figures: the stricter antenna deck's
-net at 280.6 into OUTBUF, the narrow window of the
-divider's clock (0.17 ns on sign-off's port skew in r23), the divider left
+These stand in the README with their figures: the narrow window of the
+divider's clock (0.17 ns on sign-off's port skew in r25), the divider left
 out of the core skew, the larger clock tree above the gates (6.9 mW of the
 clock network's 9.4 mW), the small share of the streaming saving that the
-gates themselves give, the clock-pin slew of 123 ps against 150 ps where a
+gates themselves give, the clock-pin slew of 115 ps against 150 ps where a
 small gate's registers lie far apart, the current density bound of 99.3%
 on VSS Metal2 while streaming, the MAC gates' three clocks into DP_RESET,
 and the others that release 1.1 listed.

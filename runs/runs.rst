@@ -34,6 +34,7 @@ r21  8424da4  GDS, other clone     +0.232  0       +0.064   0         not run   
 r22  9d7fbf1  clock stage trials   n/a     n/a     n/a      n/a       n/a           n/a        r22_leaf_buffers.rst
 r23  68b75c0  release, FAIL        +0.295  0       +0.041   0         0             1.04 mm2   r23_release.rst
 r24  68b75c0  GDS, other clone     +0.295  0       +0.041   0         not run       1.04 mm2   r24_second_clone.rst
+r25  dd58b77  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r25_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -68,7 +69,11 @@ estimate of the clock power. r23 is the release run of release 1.2 with
 the leaves of r22's trial C, from an empty folder; like r19 it failed on
 the mutant bar alone, with the record renewed from its own layout. r24 is
 a second fresh clone of the same build, with r23's databases byte for
-byte; its row gives r23's sign-off figures.
+byte; its row gives r23's sign-off figures. r25 moves the SRAM pins' tie
+cells next to their pins, after the stricter antenna deck had marked three
+long tie wires into OUTBUF on r23's GDS, and is the release run of that
+commit from an empty folder; it fails on the mutant bar alone, like r23,
+and the stricter deck marks nothing on its GDS.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
@@ -78,6 +83,7 @@ Runs r09 to r13 were held to the figures of r08 within 2% (all 30 figures),
 and later runs were held to r14's until r19 renewed the file from its own
 layout (power 42.3 mW, synthesized cells 51,295, setup +0.232 ns, hold
 +0.0642 ns), and r23 renewed it again from its own (power 37.9 mW, cell
-area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns). In r08, r09 and r10 the second clone,
+area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns), and r25 from its own
+(wire length 2.650 m, setup +0.250 ns, hold +0.0319 ns). In r08, r09 and r10 the second clone,
 rebuilt in another folder, gave byte-identical routed and final databases,
 and so did r11 and r12 at 7 and 8 threads.

@@ -1,10 +1,10 @@
-.. Written by tests/checks/clocks.py (make clock-report) from run r23, commit 68b75c0.
+.. Written by tests/checks/clocks.py (make clock-report) from run r25, commit dd58b77.
 
 =====================
-Clock report, run r23
+Clock report, run r25
 =====================
 
-This report was written by tests/checks/clocks.py from the final database of run r23 (commit 68b75c0,
+This report was written by tests/checks/clocks.py from the final database of run r25 (commit dd58b77,
 6_final.odb) and the parasitics of its sign-off run (fast_1p32V_m40C.spef, slow_1p08V_125C.spef). OpenROAD
 26Q2 timed each mode with constraints/func.sdc or constraints/scan_capture.sdc, one corner a session, at the
 slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the constraints' 5% derate. Regenerate
@@ -37,26 +37,26 @@ arrival at the pad pin of the port, after the output pad into 10 pF.
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 Mode          Corner  Clock     From               Sinks           Earliest (ns)  Insertion (ns)  Skew (ns)  Worst pin slew (ns)
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
-func          slow    clk       clk pad            6873 (15 SRAM)  2.576          3.069           0.493      0.202
-func          slow    adc_clk   adc_clk pad        145             1.048          1.062           0.014      0.038
-func          slow    spi_sclk  spi_sclk pad       50              0.952          0.959           0.007      0.038
-func          slow    clk_div2  clk pad, divider   10              2.936          2.937           0.001      0.031
-func          slow    out_clk   clk pad, divider   port            7.836          7.836           n/a        3.749
-func          fast    clk       clk pad            6873 (15 SRAM)  1.122          1.347           0.225      0.076
-func          fast    adc_clk   adc_clk pad        145             0.429          0.442           0.012      0.017
-func          fast    spi_sclk  spi_sclk pad       50              0.388          0.394           0.006      0.017
-func          fast    clk_div2  clk pad, divider   10              1.264          1.266           0.002      0.013
-func          fast    out_clk   clk pad, divider   port            3.321          3.321           n/a        1.730
-scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.576          3.069           0.493      0.202
-scan_capture  slow    adc_clk   clk pad, test mux  145             2.787          2.801           0.014      0.038
-scan_capture  slow    spi_sclk  clk pad, test mux  50              2.764          2.771           0.007      0.038
-scan_capture  slow    clk_div2  clk pad, test mux  10              2.979          2.981           0.002      0.031
-scan_capture  slow    out_clk   clk pad, divider   port            7.836          7.836           n/a        3.749
-scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.122          1.347           0.225      0.076
-scan_capture  fast    adc_clk   clk pad, test mux  145             1.219          1.231           0.012      0.017
-scan_capture  fast    spi_sclk  clk pad, test mux  50              1.204          1.211           0.006      0.017
-scan_capture  fast    clk_div2  clk pad, test mux  10              1.293          1.294           0.002      0.013
-scan_capture  fast    out_clk   clk pad, divider   port            3.321          3.321           n/a        1.730
+func          slow    clk       clk pad            6873 (15 SRAM)  2.586          3.050           0.464      0.187
+func          slow    adc_clk   adc_clk pad        145             1.057          1.078           0.021      0.038
+func          slow    spi_sclk  spi_sclk pad       50              0.985          0.992           0.007      0.039
+func          slow    clk_div2  clk pad, divider   10              2.914          2.915           0.001      0.031
+func          slow    out_clk   clk pad, divider   port            7.745          7.745           n/a        3.749
+func          fast    clk       clk pad            6873 (15 SRAM)  1.125          1.348           0.224      0.077
+func          fast    adc_clk   adc_clk pad        145             0.435          0.454           0.018      0.017
+func          fast    spi_sclk  spi_sclk pad       50              0.400          0.407           0.007      0.017
+func          fast    clk_div2  clk pad, divider   10              1.257          1.258           0.001      0.013
+func          fast    out_clk   clk pad, divider   port            3.294          3.294           n/a        1.730
+scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.586          3.050           0.464      0.187
+scan_capture  slow    adc_clk   clk pad, test mux  145             2.781          2.803           0.021      0.038
+scan_capture  slow    spi_sclk  clk pad, test mux  50              2.748          2.755           0.007      0.039
+scan_capture  slow    clk_div2  clk pad, test mux  10              2.999          3.000           0.001      0.031
+scan_capture  slow    out_clk   clk pad, divider   port            7.745          7.745           n/a        3.749
+scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.125          1.348           0.224      0.077
+scan_capture  fast    adc_clk   clk pad, test mux  145             1.219          1.237           0.018      0.017
+scan_capture  fast    spi_sclk  clk pad, test mux  50              1.200          1.206           0.007      0.017
+scan_capture  fast    clk_div2  clk pad, test mux  10              1.302          1.303           0.001      0.013
+scan_capture  fast    out_clk   clk pad, divider   port            3.294          3.294           n/a        1.730
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 
 Divided clock
@@ -68,10 +68,10 @@ largest difference between one of them and a clk register that launches into its
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 Mode          Corner  Divider flop (ns)  Registers on   Registers (ns)  Launching registers (ns)  Skew (ns)  out_clk at pad input (ns)  out_clk at port (ns)
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
-func          slow    1.885              clk_div2 fall  2.936 to 2.937  10, 2.889 to 3.045        0.108      3.080                      7.836
-func          fast    0.827              clk_div2 fall  1.264 to 1.266  10, 1.286 to 1.347        0.082      1.319                      3.321
-scan_capture  slow    1.885              clk rise       2.979 to 2.981  10, 2.889 to 3.045        0.092      3.080                      7.836
-scan_capture  fast    0.827              clk rise       1.293 to 1.294  10, 1.286 to 1.347        0.053      1.319                      3.321
+func          slow    1.873              clk_div2 fall  2.914 to 2.915  10, 2.882 to 3.044        0.130      3.025                      7.745
+func          fast    0.824              clk_div2 fall  1.257 to 1.258  10, 1.286 to 1.348        0.090      1.301                      3.294
+scan_capture  slow    1.873              clk rise       2.999 to 3.000  10, 2.882 to 3.044        0.118      3.025                      7.745
+scan_capture  fast    0.824              clk rise       1.302 to 1.303  10, 1.286 to 1.348        0.046      1.301                      3.294
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 
 Hold cells
@@ -85,11 +85,11 @@ one at out_clk moves margin between setup and hold at the host.
 =============================  =====  ==========  ==================
 Cells                          Count  Area (um2)  Share of cell area
 =============================  =====  ==========  ==================
-hold\* from repair_timing      550    9010        0.87%
+hold\* from repair_timing      532    8716        0.84%
 \*_delay from the clock stage  63     1027        0.10%
 other delay cells              0      0           0.00%
-all hold cells                 613    10037       0.97%
-standard cells                        1036723     100%
+all hold cells                 595    9743        0.94%
+standard cells                        1036422     100%
 =============================  =====  ==========  ==================
 
 SRAM boundaries
@@ -102,32 +102,32 @@ and hold at the fast corner.
 
 Setup slack at the slow corner, parasitics extracted slow_1p08V_125C.spef:
 
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
-SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)       DOUT capture: n, clock (ns)  Setup out (ns)
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
-L3      2.633 to 2.634   23, 2.822 to 2.952             33, 2.923 to 3.047          +3.007 (B_MEN)      32, 2.933 to 3.020           +1.528 (ram_word[2])
-L4      2.654 to 2.655   24, 2.826 to 2.978             33, 2.923 to 3.008          +3.001 (B_MEN)      32, 2.930 to 2.989           +1.500 (ram_word[31])
-L5      2.616 to 2.618   25, 2.824 to 2.974             33, 2.923 to 3.029          +2.713 (B_MEN)      32, 2.954 to 3.019           +1.558 (ram_word[29])
-HIST    2.576 to 2.651   25, 2.826 to 2.972             33, 2.867 to 2.970          +2.064 (B_MEN)      32, 2.917 to 2.973           +1.490 (hist_data[13])
-TAPE    2.640 to 2.642   25, 2.671 to 2.973             65, 2.903 to 3.006          +1.548 (B_MEN)      32, 2.903 to 3.005           +1.571 (tap_even[3])
-TAPO    2.695 to 2.701   25, 2.671 to 2.973             67, 2.826 to 3.068          +1.908 (B_DIN[26])  32, 2.850 to 3.014           +1.422 (tap_odd[9])
-OUTBUF  2.685 to 2.686   9, 3.006 to 3.009              9, 2.995 to 3.006           +5.625 (A_MEN)      9, 2.700 to 3.044            +1.395 (read_word[8])
-TRAIN   2.641            10, 2.826 to 2.943             16, 2.963 to 3.063          +5.708 (A_DIN[12])  16, 2.904 to 2.975           +1.757 (train_word[1])
-======  ===============  =============================  ==========================  ==================  ===========================  ======================
+======  ===============  =============================  ==========================  ==============  ===========================  ======================
+SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)   DOUT capture: n, clock (ns)  Setup out (ns)
+======  ===============  =============================  ==========================  ==============  ===========================  ======================
+L3      2.623 to 2.624   23, 2.811 to 2.942             33, 2.914 to 3.042          +2.819 (B_MEN)  32, 2.932 to 3.018           +1.536 (ram_word[5])
+L4      2.635 to 2.636   24, 2.811 to 2.961             33, 2.914 to 2.989          +2.792 (B_MEN)  32, 2.923 to 2.980           +1.513 (ram_word[31])
+L5      2.606 to 2.608   25, 2.811 to 2.961             33, 2.914 to 3.030          +2.470 (B_MEN)  32, 2.932 to 3.014           +1.548 (ram_word[29])
+HIST    2.586 to 2.642   25, 2.811 to 2.957             33, 2.846 to 2.955          +1.885 (B_MEN)  32, 2.906 to 2.950           +1.485 (hist_data[14])
+TAPE    2.628 to 2.629   25, 2.664 to 2.956             65, 2.887 to 2.994          +1.345 (B_MEN)  32, 2.887 to 2.984           +1.569 (tap_even[2])
+TAPO    2.681 to 2.683   25, 2.664 to 2.956             67, 2.811 to 3.048          +1.821 (B_MEN)  32, 2.836 to 2.999           +1.424 (tap_odd[9])
+OUTBUF  2.670 to 2.670   9, 2.993 to 3.001              9, 2.986 to 2.995           +5.686 (A_MEN)  9, 2.691 to 3.044            +1.397 (read_word[8])
+TRAIN   2.634            10, 2.816 to 2.931             16, 2.941 to 3.042          +5.691 (A_WEN)  16, 2.887 to 2.950           +1.751 (train_word[1])
+======  ===============  =============================  ==========================  ==============  ===========================  ======================
 
 Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
 
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Hold in (ns)        DOUT capture: n, clock (ns)  Hold out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
-L3      1.176            23, 1.252 to 1.308             33, 1.294 to 1.310          +0.068 (B_ADDR[0])  32, 1.272 to 1.298           +1.648 (ram_word[15])
-L4      1.190            24, 1.252 to 1.324             33, 1.293 to 1.297          +0.090 (B_DIN[15])  32, 1.271 to 1.289           +1.670 (ram_word[17])
-L5      1.166            25, 1.252 to 1.312             33, 1.294 to 1.308          +0.077 (B_ADDR[0])  32, 1.278 to 1.304           +1.633 (ram_word[18])
-HIST    1.122 to 1.179   25, 1.252 to 1.310             33, 1.256 to 1.294          +0.109 (B_DIN[31])  32, 1.257 to 1.289           +1.663 (hist_data[30])
-TAPE    1.151            25, 1.190 to 1.309             65, 1.266 to 1.306          +0.100 (B_DIN[20])  32, 1.266 to 1.296           +1.669 (tap_even[22])
-TAPO    1.179 to 1.181   25, 1.190 to 1.309             67, 1.237 to 1.322          +0.041 (B_DIN[6])   32, 1.237 to 1.303           +1.667 (tap_odd[21])
-OUTBUF  1.201            9, 1.333 to 1.335              9, 1.326 to 1.333           +0.099 (A_DIN[7])   9, 1.202 to 1.346            +1.681 (read_word[0])
-TRAIN   1.178            10, 1.256 to 1.306             16, 1.276 to 1.325          +0.097 (A_DIN[1])   16, 1.261 to 1.285           +1.587 (train_word[15])
+L3      1.173            23, 1.246 to 1.304             33, 1.291 to 1.309          +0.071 (B_ADDR[0])  32, 1.271 to 1.297           +1.646 (ram_word[15])
+L4      1.183            24, 1.246 to 1.318             33, 1.286 to 1.291          +0.088 (B_ADDR[2])  32, 1.268 to 1.286           +1.667 (ram_word[17])
+L5      1.163 to 1.163   25, 1.246 to 1.308             33, 1.291 to 1.308          +0.073 (B_ADDR[0])  32, 1.272 to 1.303           +1.632 (ram_word[18])
+HIST    1.125 to 1.176   25, 1.246 to 1.306             33, 1.249 to 1.291          +0.101 (B_DIN[31])  32, 1.253 to 1.283           +1.667 (hist_data[30])
+TAPE    1.143            25, 1.188 to 1.304             65, 1.259 to 1.298          +0.107 (B_DIN[20])  32, 1.259 to 1.290           +1.666 (tap_even[23])
+TAPO    1.175            25, 1.188 to 1.304             67, 1.231 to 1.315          +0.032 (B_DIN[1])   32, 1.231 to 1.295           +1.671 (tap_odd[21])
+OUTBUF  1.194            9, 1.329 to 1.333              9, 1.324 to 1.332           +0.103 (A_DIN[6])   9, 1.200 to 1.348            +1.675 (read_word[0])
+TRAIN   1.175            10, 1.253 to 1.302             16, 1.265 to 1.317          +0.094 (A_DIN[1])   16, 1.258 to 1.278           +1.592 (train_word[15])
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 
 Not covered

@@ -13,95 +13,100 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r23, the release run of release
+The picture is the finished layout of run r25, the release run of release
 1.2: SRAM rows along the north and south core edges with their pins facing
 the logic, OUTBUF upright at the east end, the ADC pads on the west and the
 soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. In its release run r23, a fresh clone of
-commit 9d7fbf1 beside a copy of the locked limits, with build/ a link to an
+Release 1.2 is not signed off. In its release run r25, a fresh clone of
+commit 54cf85a beside a copy of the locked limits, with build/ a link to an
 empty cache folder, built every stage with `make final THREADS=8`, and
 `make release THREADS=8` judged that layout after the clone had pulled
-commit 68b75c0, which changes only documents, records, the layout picture
-and the renewed runs/signoff.csv. It ended in SIGNOFF FAIL on one item,
-the mutant bar over all modules: 25 of 30 caught (83.3%) against 85%. The
-five survivors change no output while scan_en is low, and the command's
-proof leaves them undecided on this design (see Open). The other 29 checks
-passed, with the record of runs/signoff.csv, which was renewed from the
-same layout before the release sign-off, and every own check passed:
-floorplan (with the starting utilization listed as a miss), scan shift,
-four-state, clocks with the SRAM table, TopMetal2 spacing and current
-density. Release 1.1 at commit f2cd68c (run r15) remains the signed-off
-release. The earlier release run of release 1.2, r19 (commit d7d3bfe, with
-the tree builder's buf_16 leaves), ended the same way, and the mutant
-check was run again with the installed command in run r20, with the same
-draw and the same five survivors.
+commit dd58b77, which changes only the renewed runs/signoff.csv and the
+layout picture. It ended in SIGNOFF FAIL on one item, the mutant bar over
+all modules: 25 of 30 caught (83.3%) against 85%. The five survivors change
+no output while scan_en is low, and the command's proof leaves them
+undecided on this design (see Open). The other 29 checks passed, with the
+record of runs/signoff.csv, which was renewed from the same layout before
+the release sign-off, and every own check passed: floorplan (with the
+starting utilization listed as a miss), scan shift, four-state, clocks
+with the SRAM table, TopMetal2 spacing and current density. Release 1.1 at
+commit f2cd68c (run r15) remains the signed-off release. The earlier
+release runs of release 1.2, r19 (commit d7d3bfe) and r23 (commit
+68b75c0), ended the same way. r25 differs from r23 only in where the
+SRAMs' tie cells stand: next to their pins, so that the stricter antenna
+deck, which marked three long tie wires into OUTBUF on r23's GDS, marks
+nothing on r25's (run by hand, see Closed).
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
 32 registers each, and drives the registers through buf_4 leaves where
 the tree builder put buf_16 (run r22). Power at the workload fell from
-94.3 mW to 37.9 mW, against the goal of 85 mW and the aim of 50 mW that
+94.3 mW to 37.8 mW, against the goal of 85 mW and the aim of 50 mW that
 run r17 derived. While the chip streams, which is most of its time in
-service, it takes 147.0 mW against release 1.1's 172.3 mW (run r23), a
+service, it takes 147.0 mW against release 1.1's 172.3 mW (run r25), a
 saving of 15% there.
 
 | Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
-| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r23 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r23; latency report r23 |
-| Size | about 31,000 cells | 51,327 cells from Yosys (62,000 planned, bar 93,000) | r23 |
-| Core utilization at start | 52% | 50.8% (54.3% once the scan flops are in), in the core frozen at release 1.0; listed miss | r23 |
-| Setup, slow corner, every mode | 0 ns | +0.485 ns (func and scan_capture), +30.0 ns (scan_shift) | r23 |
-| Hold, every corner and mode | 0 ns | +0.0414 ns (fast, every mode); +0.182 ns at the slow corner | r23 |
-| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.295 ns (slow), +0.832 ns (fast) | r23 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.493 ns slow, 0.225 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.108 ns against the clk registers that launch into them | r23 |
-| Port skew (sign-off's bar) | 1.2 ns | 1.027 ns (scan_shift, slow, the divider) | r23 |
-| Insertion delay from the pad | 3.5 ns | 3.069 ns slow, 1.347 ns fast; clk_div2 registers 2.937 ns; out_clk at its pad input 3.080 ns | r23 |
-| Hold buffers | under 8% of cell area | 0.97% (613 cells) | r23 |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS; 0.36% and 0.35% while streaming | r23 |
-| Power | none given; goal 85 mW, aim 50 mW | 37.9 mW, estimate (workload, typical corner, activity without cell delays); 147.0 mW while streaming | r23 |
-| Current density | technology LEF limits | worst 77.5% of the limit (VSS on Metal4, a bound), 99.3% while streaming (VSS on Metal2, a bound); TopMetal2 spacing 0 errors | r23 |
-| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass | r23 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r23 |
+| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r25 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r25; latency report r25 |
+| Size | about 31,000 cells | 51,327 cells from Yosys (62,000 planned, bar 93,000) | r25 |
+| Core utilization at start | 52% | 50.8% (54.3% once the scan flops are in), in the core frozen at release 1.0; listed miss | r25 |
+| Setup, slow corner, every mode | 0 ns | +0.541 ns (func and scan_capture), +30.0 ns (scan_shift) | r25 |
+| Hold, every corner and mode | 0 ns | +0.0319 ns (fast, every mode); +0.162 ns at the slow corner | r25 |
+| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.250 ns (slow), +0.818 ns (fast) | r25 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.464 ns slow, 0.224 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.130 ns against the clk registers that launch into them | r25 |
+| Port skew (sign-off's bar) | 1.2 ns | 1.029 ns (scan_shift, slow, the divider) | r25 |
+| Insertion delay from the pad | 3.5 ns | 3.050 ns slow, 1.348 ns fast; clk_div2 registers 2.915 ns; out_clk at its pad input 3.025 ns | r25 |
+| Hold buffers | under 8% of cell area | 0.94% (595 cells) | r25 |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS; 0.36% and 0.35% while streaming | r25 |
+| Power | none given; goal 85 mW, aim 50 mW | 37.8 mW, estimate (workload, typical corner, activity without cell delays); 147.0 mW while streaming | r25 |
+| Current density | technology LEF limits | worst 77.4% of the limit (VSS on Metal4, a bound), 99.3% while streaming (VSS on Metal2, a bound); TopMetal2 spacing 0 errors | r25 |
+| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (by hand) | r25 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r25 |
 
 Release 1.2 against release 1.1, all three release runs at 8 threads from
-an empty build folder. r19 is release 1.2's first release run, with the
-tree builder's buf_16 leaves; r23 has the leaves of run r22 and gives
-release 1.2's figures.
+an empty build folder. r23 is release 1.2's previous release run, with the
+SRAM tie cells where global placement left them; r25 has them beside their
+pins and gives release 1.2's figures. Release 1.2's first release run, r19,
+with the tree builder's buf_16 leaves, is in runs/r19_release.rst.
 
-| Figure | Release 1.1 (r15, f2cd68c) | r19 (d7d3bfe) | Release 1.2 (r23, 68b75c0) |
+| Figure | Release 1.1 (r15, f2cd68c) | r23 (68b75c0) | Release 1.2 (r25, dd58b77) |
 |---|---|---|---|
-| Power at the workload | 94.3 mW | 42.3 mW | 37.9 mW |
-| Power while streaming | 172.3 mW (r20) | 161.9 mW (r20) | 147.0 mW |
-| Clock network | 36.3 mW | 13.9 mW | 9.4 mW |
-| Sequential cells | 38.2 mW | 9.1 mW | 9.0 mW |
+| Power at the workload | 94.3 mW | 37.9 mW | 37.8 mW |
+| Power while streaming | 172.3 mW (r20) | 147.0 mW | 147.0 mW |
+| Clock network | 36.3 mW | 9.4 mW | 9.4 mW |
+| Sequential cells | 38.2 mW | 9.0 mW | 9.0 mW |
 | Combinational cells | 5.7 mW | 5.5 mW | 5.5 mW |
 | SRAMs, pads | 1.0 mW, 13.2 mW | 1.0 mW, 12.8 mW | 1.0 mW, 12.8 mW |
 | Synthesized cells | 56,052 | 51,327 | 51,327 |
-| Cell area (standard cells) | 1.097 mm2 | 1.091 mm2 | 1.040 mm2 |
-| Setup, slow: internal, soft outputs | +0.428 ns, +0.320 ns | +0.572 ns, +0.232 ns | +0.485 ns, +0.295 ns |
-| Hold, fast | +0.0437 ns | +0.0642 ns | +0.0414 ns |
-| Core skew, slow | 0.454 ns | 0.468 ns | 0.493 ns |
-| Insertion, slow | 2.934 ns | 2.983 ns | 3.069 ns |
-| clk_div2 registers, out_clk at its pad input | 3.139 ns, 3.207 ns | 2.872 ns, 2.982 ns | 2.937 ns, 3.080 ns |
-| Port skew in scan_shift | 0.960 ns | 1.047 ns | 1.027 ns |
-| Worst clock-pin slew (typical) | 129 ps | 75 ps | 123 ps |
+| Cell area (standard cells) | 1.097 mm2 | 1.040 mm2 | 1.040 mm2 |
+| Wire length | 2.845 m | 2.750 m | 2.650 m |
+| Setup, slow: internal, soft outputs | +0.428 ns, +0.320 ns | +0.485 ns, +0.295 ns | +0.541 ns, +0.250 ns |
+| Hold, fast | +0.0437 ns | +0.0414 ns | +0.0319 ns |
+| Core skew, slow | 0.454 ns | 0.493 ns | 0.464 ns |
+| Insertion, slow | 2.934 ns | 3.069 ns | 3.050 ns |
+| clk_div2 registers, out_clk at its pad input | 3.139 ns, 3.207 ns | 2.937 ns, 3.080 ns | 2.915 ns, 3.025 ns |
+| Port skew in scan_shift | 0.960 ns | 1.027 ns | 1.029 ns |
+| Worst clock-pin slew (typical) | 129 ps | 123 ps | 115 ps |
 | Clock gates | 5 | 84 in the RTL, 268 in the layout | the same |
-| Clock buffers (buf_16, buf_8, buf_4, buf_2, delay cell) | 1,358 (1,312, 39, 1, 5, 1) | 2,146 (1,854, 27, 1, 263, 1) | 2,223 (149, 300, 1,437, 336, 1) |
-| Hold cells | 460, 0.69% | 690, 1.04% | 613, 0.97% |
+| Clock buffers (buf_16, buf_8, buf_4, buf_2, delay cell) | 1,358 (1,312, 39, 1, 5, 1) | 2,223 (149, 300, 1,437, 336, 1) | the same |
+| Hold cells | 460, 0.69% | 613, 0.97% | 595, 0.94% |
+| Stricter antenna deck (by hand) | 3 nets, 200.6 to 205.2 (r11's layout, equal to r15's) | 3 nets, 201.5 to 280.6 | none |
 
 The clock figures are the project's clock check on sign-off's parasitics,
 the clock cells are tests/power/tree_summary.py on the final databases, the
 streaming power is `make streaming-power` (by hand for r15, run r20), and
-the rest is sign-off's. runs/r23_release.rst and runs/r19_release.rst give
-the details, runs/r17_power_analysis.rst the power analysis before the
-change, runs/r18_gated_clock_tree.rst and runs/r22_leaf_buffers.rst the
-trials of the clock stage, and doc/release_notes.rst what release 1.2
-contains and what was and was not checked. Later commits change only
-documents and records, none of which is an input of a flow stage.
+the rest is sign-off's. runs/r25_release.rst, runs/r23_release.rst and
+runs/r19_release.rst give the details, runs/r17_power_analysis.rst the
+power analysis before the change, runs/r18_gated_clock_tree.rst and
+runs/r22_leaf_buffers.rst the trials of the clock stage, and
+doc/release_notes.rst what release 1.2 contains and what was and was not
+checked. Later commits change only documents and records, none of which is
+an input of a flow stage.
 
 ## Hand-off
 
@@ -121,15 +126,15 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-On the layout of r23, `make handoff` built every view and
+On the layout of r25, `make handoff` built every view and
 `make handoff-check` passed, in the release clone after the release run,
-as they did on r12's, r15's and r19's. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+as they did on r12's, r15's, r19's and r23's. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
 with one corner loaded, so that the fast model does not take the slow
-corner's delays; the check read their clk insertion as 2.923 ns (slow),
-1.853 ns (typical) and 1.282 ns (fast) in r23. The models carry no arcs for the
+corner's delays; the check read their clk insertion as 2.905 ns (slow),
+1.854 ns (typical) and 1.284 ns (fast) in r25. The models carry no arcs for the
 soft outputs (see the weaknesses), which the check notes and does not judge.
 
 The committed documents for integration are doc/integration.rst (board and
@@ -190,17 +195,17 @@ Closed:
   specification gives, check the state at the first sample after a restart
   against that after rst_n, and check that every push of levels 3 to 5 reads
   its branch's even sample. Each check was seen to fail on a forced enable.
-- Power at the workload 37.9 mW in r23, against 94.3 mW in release 1.1, the
+- Power at the workload 37.8 mW in r25, against 94.3 mW in release 1.1, the
   goal of 85 mW and the aim of 50 mW from run r17.
 - Power, IR drop and current density while streaming (`make
   streaming-power`): 147.0 mW, 0.36% and 99.3% of the limit (a bound) on
-  r23's layout, against 172.3 mW for release 1.1 (run r20), a saving of
+  r25's layout, against 172.3 mW for release 1.1 (run r20), a saving of
   25.3 mW where run r17 expected about 24 mW.
 - Clock leaves sized to their loads (run r22): buf_4 leaves below the gates
   and in the ungated tree's clusters, and a buf_8 after each gate, where
   the tree builder put buf_16. The clock network takes 9.4 mW at the
-  workload and 18.0 mW while streaming in r23, against 13.9 and 32.7 mW
-  in r19.
+  workload and 18.0 mW while streaming in r25 (the same in r23), against
+  13.9 and 32.7 mW in r19.
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
   2,450 ns, alone, together and with rst_n, in mid-traffic.
@@ -211,19 +216,28 @@ Closed:
   clone built to the GDS beside r23's at 8 threads, gave every database
   and the DEF of r23 byte for byte and a GDS equal by strmcmp.
 - The clock stage balances the tree through the gates (run r18): core skew
-  0.493 ns, insertion 3.069 ns, clk_div2 registers 2.937 ns and out_clk at
-  its pad input 3.080 ns at the slow corner in r23.
-- The ECO stage routes only the nets that it touches (8 in r23) and repairs
+  0.464 ns, insertion 3.050 ns, clk_div2 registers 2.915 ns and out_clk at
+  its pad input 3.025 ns at the slow corner in r25.
+- The ECO stage routes only the nets that it touches (4 in r25) and repairs
   hold under 0.03 ns on its extraction; hold at the fast corner has
-  +0.0414 ns in r23.
+  +0.0319 ns in r25.
 - SRAM pins stay inside their Liberty limits by placement: on the routed
-  layout the worst input slew is 82% of its limit and the worst
-  output load 17% (r23, the ECO stage's extraction).
+  layout the worst input slew is 83% of its limit and the worst
+  output load 23% (r25, the ECO stage's extraction).
+- Tie cells of SRAM inputs stand beside their pins (run r25): the placement
+  stage moves each one next to its pin after global placement, and the
+  route stage puts a diode on a tied input whose tie cell is over 30 um
+  away. On r23, global placement had left OUTBUF's 279 tie cells 260 to
+  373 um from their pins, and the copy of the kit's antenna deck that
+  counts no diode joined only through a higher metal (sign-off's notes on
+  closing, IHP SG13G2) marked three of those wires at ratios of 201.5 to
+  280.6 against 200. On r25's GDS the same copy, run by hand, marks
+  nothing; the kit's own deck, which sign-off runs, passes both.
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
   `make handoff-check`), the clock report and the latency report, all of
-  r23.
+  r25.
 
 Open (signoff/pending):
 - The mutant bar over all modules, 25 of 30 caught (83.3%) against 85%. The
@@ -238,8 +252,9 @@ Open (signoff/pending):
   20 CPU seconds a mutant stayed as it was. The chip bench is locked, and
   an extra bench does not count at a release, so no test of the project's
   can catch them there. Run r20 repeated the check with the installed
-  command (1.6d), and the release run r23 ran it again: the same draw and
-  the same survivors each time. The command's guide
+  command (1.6d), the release runs r23 and r25 ran it again, and so did a
+  run of the mutant check alone on commit 126e79c: the same draw and the
+  same survivors each time. The command's guide
   gives the proof about a minute, while the command line of each
   survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
   proof log is empty. Two trials that also held the gates' SCE pin, and
@@ -263,19 +278,19 @@ Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
   scan_shift wants it at most 1.2 ns before the mean flop arrival, and
   out_clk at its pad input and the clk_div2 registers must stay under
-  3.5 ns. In r23 the margins are 0.17 ns on the port skew (1.027 ns
-  against 1.2 ns), 0.42 ns for out_clk (3.080 ns) and 0.56 ns for the
-  clk_div2 registers (2.937 ns). The port skew's margin was 0.24 ns in
+  3.5 ns. In r25 the margins are 0.17 ns on the port skew (1.029 ns
+  against 1.2 ns), 0.475 ns for out_clk (3.025 ns) and 0.585 ns for the
+  clk_div2 registers (2.915 ns). The port skew's margin was 0.24 ns in
   r15.
 - The divider's clock pin is left out of the core skew, as the source of
   clk_div2, while its registers are judged. Counted as a flop it would give
-  a core skew of about 1.18 ns at the slow corner in r23 (the divider at
-  1.885 ns, the latest flop at 3.069 ns), against 0.6 ns (design review S6).
+  a core skew of about 1.18 ns at the slow corner in r25 (the divider at
+  1.873 ns, the latest flop at 3.050 ns), against 0.6 ns (design review S6).
 - The clock tree grew from 1,358 to 2,223 buffers and 268 gates, because
   the tree builder clusters each gate's registers apart and the clock stage
   delays the early gates with 331 small buffers. The tree above the gates,
   which runs in every clock, takes 6.9 mW of the clock network's 9.4 mW in
-  r23.
+  r25.
 - The clock gates themselves save little while the chip streams. Over the
   streaming part of the workload run, r19, with the gates and the tree
   builder's buf_16 leaves, took 161.9 mW against release 1.1's 172.3 mW
@@ -284,14 +299,14 @@ Weaknesses found and not yet answered:
   open in every streaming clock and most other gates in a large share of
   them, and the registers' own clock pins take most of the 36.4 mW of the
   sequential cells while streaming.
-- The buf_4 leaves leave less slew margin at the clock pins: 122.7 ps at
-  the typical corner in r23 against sign-off's 150 ps, where r19 had 75 ps
-  and r15 129 ps. The worst is a leaf below the equalizer's filter gate,
+- The buf_4 leaves leave less slew margin at the clock pins: 114.6 ps at
+  the typical corner in r25 (122.7 ps in r23) against sign-off's 150 ps,
+  where r19 had 75 ps and r15 129 ps. The worst is a leaf below the equalizer's filter gate,
   whose 21 registers lie up to 434 um apart; the clock stage splits a gate
   by place only above 32 registers. A larger leaf where a gate's registers
   lie far apart was not tried.
 - While the chip streams, the current density check's bound on VSS Metal2
-  is 99.3% of the limit in r23 (96.5% in r19): the largest current of the
+  is 99.3% of the limit in r25 and r23 (96.5% in r19): the largest current of the
   layer, 0.576 mA, taken on its narrowest shape, 0.29 um. The bound is
   within the limit; the true density of that shape was not found.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
@@ -315,19 +330,12 @@ Weaknesses found and not yet answered:
   its four multipliers, which then stand idle for a quarter or an eighth of
   the clocks, so a smaller TAPS shortens the delay lines but removes no
   multiplier.
-- The kit's antenna deck counts a diode that only a higher metal joins. A
-  copy of it that does not count such diodes was run by hand on the GDS of
-  r23 (not part of `make release`). It marked three nets, each at two
-  gates inside OUTBUF's outline, 11 to 53 um in from its pins B_DIN[18],
-  A_ADDR[2] and B_DIN[12] on its east edge: cumulative ratios 205.4, 280.6
-  and 201.5 against the rule's 200 (Ant.b, counted up to TopMetal2, most
-  of it on Metal4). Sign-off's notes on closing (IHP SG13G2) let a ratio
-  of up to 220 stand under the stricter copy, so A_ADDR[2] at 280.6 is over
-  what they allow. On r19 the same copy marked one net at 200.08, and on
-  r11 three at 200.6 to 205.2, two of them inside OUTBUF. The kit's own
-  deck, which sign-off runs, passes all of them. The route stage puts a
-  diode at every SRAM input pin, and the copy counts none on these three
-  nets; why was not looked into, and no repair was tried.
+- The stricter antenna deck is not part of `make release`. It is run by
+  hand on the release run's GDS (about half an hour), and its result
+  stands in the run record.
+- Why global placement moved OUTBUF's tie cells 260 to 373 um away from
+  their pins, and only that upright macro's, was not traced (run r25). The
+  placement stage now moves them back after global placement.
 
 ## Using the repository
 
