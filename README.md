@@ -35,10 +35,11 @@ starting utilization listed as a miss), scan shift, four-state, clocks
 with the SRAM table, TopMetal2 spacing and current density. Release 1.1 at
 commit f2cd68c (run r15) remains the signed-off release. The earlier
 release runs of release 1.2, r19 (commit d7d3bfe) and r23 (commit
-68b75c0), ended the same way. r25 differs from r23 only in where the
-SRAMs' tie cells stand: next to their pins, so that the stricter antenna
-deck, which marked three long tie wires into OUTBUF on r23's GDS, marks
-nothing on r25's (run by hand, see Closed).
+68b75c0), ended the same way. r25 differs from r23 only in the SRAMs' tie
+cells, which now stand next to their pins, and in a diode at each tied
+input whose tie cell stands over 30 um away. The stricter antenna deck,
+which marked three long tie wires into OUTBUF on r23's GDS, marks nothing
+on r25's (run by hand, see Closed).
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
