@@ -109,8 +109,8 @@ What was not checked
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck is not part of ``make release``; it was run by
-  hand. Why global placement moved OUTBUF's tie cells away from their pins
-  was not traced.
+  hand. Global placement aims the nets into OUTBUF, the upright macro,
+  about 283 um off their pins; the placer's code was not read (README).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

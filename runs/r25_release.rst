@@ -35,8 +35,21 @@ That holds for seven of the eight SRAMs (every tie cell within 34 um of its
 pin in r23), but not for OUTBUF. repair_tie_fanout puts each tie cell on its
 pin, inside the macro's 10 um halo, and global placement then moved all 279
 of OUTBUF's tie cells into a strip along the core's east edge (x from 2889
-to 2914 um, y from 427 to 1062 um), 260 to 373 um from their pins. Why the
-placer does this only for the upright macro was not traced.
+to 2914 um, y from 427 to 1062 um), 260 to 373 um from their pins.
+
+Global placement alone, run again on r25's power-grid database with the
+stage's settings at 4 threads, shows the pattern. Every OUTBUF tie cell
+lands at x = 2908.1 um, against the core's east edge, and 281 to 286 um
+south of its pin (253 of them), or between 431.6 and 438.3 um, against the
+core's south edge, for the 26 whose pins lie within 70 um of the macro's
+south end. The shift is half the difference of the macro's width and height
+((702.83 - 136.97) / 2 = 282.9 um), which is where the pins would be if the
+placer turned the pin offsets of the R90 instance about the wrong point; an
+eastward shift of the same size ends at the core edge. The placer's code was
+not read, so this is the likely cause, not a proven one. It also means that
+global placement aims every net into OUTBUF about 283 um off, and only the
+cells that a stage moves to the pins afterwards (tie cells, drivers and the
+flops that register its outputs) are corrected.
 
 Fix
 ---

@@ -334,9 +334,13 @@ Weaknesses found and not yet answered:
 - The stricter antenna deck is not part of `make release`. It is run by
   hand on the release run's GDS (about half an hour), and its result
   stands in the run record.
-- Why global placement moved OUTBUF's tie cells 260 to 373 um away from
-  their pins, and only that upright macro's, was not traced (run r25). The
-  placement stage now moves them back after global placement.
+- Global placement aims every net into OUTBUF, the only upright (R90)
+  macro, about 283 um south and east of its pin, half the difference of the
+  macro's width and height (run r25). The stages move the tie cells, the
+  drivers of its inputs and the flops that register its outputs to the pins
+  afterwards; the other formatter cells stay where the placer put them.
+  The placer's code was not read, and no workaround in the placer was
+  tried.
 
 ## Using the repository
 
