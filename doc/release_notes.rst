@@ -104,8 +104,8 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- No second clone of r25's build was compared with it. Run r24, a second
-  clone of r23's build, gave r23's databases byte for byte.
+- A second fresh clone was built to the GDS (run r26) and gave r25's
+  databases byte for byte, but ran no sign-off of its own.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
 - The stricter antenna deck is not part of ``make release``; it was run by

@@ -106,7 +106,6 @@ Figure                        r23           r25
 Stricter antenna deck         3 nets        0 nets
 OUTBUF tie cells over 100 um  279           0
 Wire length                   2.750 m       2.650 m
-Detailed route                51 min 25 s   33 min 59 s
 Setup, slow: internal         +0.485 ns     +0.541 ns
 Setup, slow: soft outputs     +0.295 ns     +0.250 ns
 Hold, fast                    +0.0414 ns    +0.0319 ns
@@ -126,6 +125,10 @@ IR drop while streaming       0.36, 0.35%   0.36, 0.35%
 Current density (bound)       77.5%         77.4%
 Current density, streaming    99.3%         99.3%
 ============================  ============  ============
+
+The route stage took 33 min 59 s, against 51 min 25 s in r23, but the
+second clone of the same build took 52 min 03 s while other jobs shared
+the machine, so the time follows the load and is no measure of the change.
 
 The clock tree's cells are the same as in r23 (tests/power/tree_summary.py
 on both final databases: 268 gates, 149, 300, 1,437 and 336 buffers of

@@ -35,6 +35,7 @@ r22  9d7fbf1  clock stage trials   n/a     n/a     n/a      n/a       n/a       
 r23  68b75c0  release, FAIL        +0.295  0       +0.041   0         0             1.04 mm2   r23_release.rst
 r24  68b75c0  GDS, other clone     +0.295  0       +0.041   0         not run       1.04 mm2   r24_second_clone.rst
 r25  dd58b77  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r25_release.rst
+r26  dd58b77  GDS, other clone     +0.250  0       +0.032   0         not run       1.04 mm2   r26_second_clone.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -73,7 +74,9 @@ byte; its row gives r23's sign-off figures. r25 moves the SRAM pins' tie
 cells next to their pins, after the stricter antenna deck had marked three
 long tie wires into OUTBUF on r23's GDS, and is the release run of that
 commit from an empty folder; it fails on the mutant bar alone, like r23,
-and the stricter deck marks nothing on its GDS.
+and the stricter deck marks nothing on its GDS. r26 is a second fresh
+clone of r25's build, with r25's databases byte for byte; its row gives
+r25's sign-off figures.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
