@@ -140,4 +140,6 @@ Not run
 -------
 
 No proof of the five surviving mutants was run. The stricter antenna deck
-is not part of ``make release``; it was run by hand as before.
+is not part of ``make release``; it was run by hand as before. No second
+clone was built within this run; run r26 built one afterwards and gave
+r25's databases byte for byte.
