@@ -274,6 +274,14 @@ SDC                  constraints, one file for each mode (func, scan_shift and
 Manifest             each view's file, what it covers and its size
 ===================  ============================================================
 
-The Liberty models carry no timing arcs for the soft outputs, because their
-clock (clk_div2) is generated inside the chip. Take their window against
-out_clk from the port timing table above.
+The Liberty models give out_clk and each soft output an arc from the rising
+edge of clk, over the output pad's load range of 1 to 15 pF. The soft
+outputs change one clk period after the clk edge from which out_clk rises,
+so at the host the setup margin is 7.5 ns plus the out_clk delay, less the
+soft output's delay and 6.0 ns, and the hold margin is 7.5 ns plus the soft
+output's delay, less the out_clk delay and 1.0 ns. Like every arc of the
+models, these are late delays with the functional SDC's 5% derate. Read
+from r25's layout at 10 pF, the margins are 1.034 ns and 6.422 ns at the
+slow corner and 1.280 ns and 6.250 ns at the fast corner, before clock
+uncertainty. The port timing table above, which sign-off's flat timing
+gives, stays the reference.

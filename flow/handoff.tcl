@@ -46,6 +46,97 @@ proc physical_masters {} {
   return $masters
 }
 
+# Late arrival at an output port after the clk edge at the clk pin, and its slew, for one output edge
+proc output_delay {port edge launch_clock launch_time} {
+  set path_end [find_timing_paths -path_delay max -${edge}_to $port]
+  if {$path_end eq ""} {
+    utl::error FLW 124 "No path to [get_full_name $port] ($edge)."
+  }
+  set clock [get_property [get_property $path_end startpoint_clock] full_name]
+  if {$clock ne $launch_clock} {
+    utl::error FLW 125 "[get_full_name $port] is launched by $clock, not $launch_clock."
+  }
+  set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+  return [list [expr {$arrival - $launch_time}] [get_property $port slew_max_$edge]]
+}
+
+# Liberty table over the output load index
+proc liberty_table {kind values} {
+  upvar 1 loads loads
+  set text "        $kind\(template_1\) {\n"
+  append text "          index_1(\"[join [lmap load $loads {format %.5f $load}] {, }]\");\n"
+  append text "          values(\"[join [lmap value $values {format %.5f $value}] {,}]\");\n"
+  append text "        }\n"
+  return $text
+}
+
+proc write_forwarded_arcs {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+
+  # Take the loads of the model's output template
+  if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)} \
+          $text -> index]} {
+    utl::error FLW 126 "No output load template in $path."
+  }
+  set loads [lmap value [split $index ,] {string trim $value}]
+
+  # Time the soft outputs, launched on the falling edge of clk_div2, one clk period after the clk edge
+  set soft [get_ports {out_data[*] out_valid out_sos}]
+  set forwarded [concat $soft [get_ports out_clk]]
+  set launch [get_property [get_clocks clk] period]
+  set tables {}
+  foreach load $loads {
+    set_load $load $forwarded
+    foreach port $soft {
+      foreach edge {rise fall} {
+        lassign [output_delay $port $edge clk_div2 $launch] delay slew
+        dict lappend tables [get_full_name $port] $edge $delay ${edge}_slew $slew
+      }
+    }
+  }
+
+  # Time out_clk as data from the divider flop, with the generated clocks taken out
+  delete_generated_clock [get_clocks out_clk]
+  delete_generated_clock [get_clocks clk_div2]
+  set out_clk [get_ports out_clk]
+  set_output_delay 0.0 -clock clk $out_clk
+  foreach load $loads {
+    set_load $load $forwarded
+    foreach edge {rise fall} {
+      lassign [output_delay $out_clk $edge clk 0.0] delay slew
+      dict lappend tables out_clk $edge $delay ${edge}_slew $slew
+    }
+  }
+
+  # Rewrite each forwarded pin with one arc from the rising edge of clk
+  foreach name [dict keys $tables] {
+    set columns {}
+    foreach {key value} [dict get $tables $name] {
+      dict lappend columns $key $value
+    }
+    set arc "      timing() {\n        related_pin : \"clk\";\n        timing_type : rising_edge;\n"
+    append arc [liberty_table cell_rise [dict get $columns rise]]
+    append arc [liberty_table rise_transition [dict get $columns rise_slew]]
+    append arc [liberty_table cell_fall [dict get $columns fall]]
+    append arc [liberty_table fall_transition [dict get $columns fall_slew]]
+    append arc "      }\n"
+    set quoted [regsub -all {[][]} $name {\\&}]
+    set pattern "\n    pin\\(\"$quoted\"\\) .\n      direction : output;\n      capacitance : \[0-9.\]+;\n"
+    if {![regexp -indices -- $pattern $text header]} {
+      utl::error FLW 127 "No output pin $name in $path."
+    }
+    set body_start [expr {[lindex $header 1] + 1}]
+    set body_end [expr {[string first "\n    \}\n" $text [expr {$body_start - 1}]] + 1}]
+    set text [string range $text 0 [expr {$body_start - 1}]]$arc[string range $text $body_end end]
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  utl::info FLW 128 "Arcs from clk written for [dict size $tables] forwarded outputs."
+}
+
 switch $view {
   layout {
     read_db [file join $build_dir 6_final.odb]
@@ -85,7 +176,12 @@ switch $view {
     read_db [file join $build_dir 6_final.odb]
     read_mode func 1
     read_spef [env_or HANDOFF_SPEF ""]
-    write_timing_model -library_name ${top}_$corner -cell_name $top [file join $out_dir ${top}_$corner.lib]
+    set path [file join $out_dir ${top}_$corner.lib]
+    write_timing_model -library_name ${top}_$corner -cell_name $top $path
+
+    # Replace the forwarded outputs' arcs with arcs from clk, which write_timing_model cannot give
+    # because clk_div2 and out_clk are generated inside the chip
+    write_forwarded_arcs $path
   }
 
   default {

@@ -35,6 +35,38 @@ def libraries(corner):
             kit / "sg13g2_sram" / "lib" / f"RM_IHPSG13_1P_256x16_c2_bm_bist_{speed}_{supply}_{sram}.lib"]
 
 
+# Board side of the soft outputs, from the specification's port budgets
+CLK_PERIOD_NS = 7.5
+BOARD_LOAD_PF = 10.0
+BOARD_SETUP_NS = 6.0
+BOARD_HOLD_NS = 1.0
+
+
+def table_at(text, kind, load):
+    """Interpolate one table of an output arc at a load."""
+    found = re.search(rf'{kind}\(\w+\) \{{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)', text)
+    if not found:
+        return None
+    loads = [float(value) for value in found.group(1).split(",")]
+    values = [float(value) for value in found.group(2).split(",")]
+    for index in range(len(loads) - 1):
+        if loads[index] <= load <= loads[index + 1]:
+            share = (load - loads[index]) / (loads[index + 1] - loads[index])
+            return values[index] + share * (values[index + 1] - values[index])
+    return None
+
+
+def clk_arc(block):
+    """Rise and fall delay of a pin's rising_edge arc from clk at the board load."""
+    for arc in block.split("timing()")[1:]:
+        if 'related_pin : "clk"' in arc and "timing_type : rising_edge" in arc:
+            rise = table_at(arc, "cell_rise", BOARD_LOAD_PF)
+            fall = table_at(arc, "cell_fall", BOARD_LOAD_PF)
+            if rise is not None and fall is not None:
+                return {"rise": rise, "fall": fall}
+    return None
+
+
 def views():
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_physical.v"]
     names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
@@ -230,14 +262,42 @@ def main():
             fail(f"{path.name} clk insertion {delay:.3f} ns is not below the slower corner's {reference:.3f} ns")
         reference = delay
         bare = []
+        blocks = {}
         for block in re.split(r'\n    pin\(', model)[1:]:
             name = block.split('"')[1]
+            blocks[name] = block
             if 'direction : output' in block and "timing()" not in block:
                 bare.append(name)
             if re.search(rf'related_pin : "{re.escape(name)}"', block):
-                notes.append(f"{path.name}: {name} has arcs related to itself")
+                fail(f"{path.name}: {name} has arcs related to itself")
         if bare:
-            notes.append(f"{path.name}: outputs without arcs {', '.join(bare)}")
+            fail(f"{path.name}: outputs without arcs {', '.join(bare)}")
+            continue
+
+        # Read the forwarded interface as the board would, from the clk arcs at the board load
+        delays = {}
+        for name in [n for n in blocks if n.startswith("out_")]:
+            arc = clk_arc(blocks[name])
+            if arc is None:
+                fail(f"{path.name}: {name} has no rising_edge arc from clk")
+                continue
+            delays[name] = arc
+        if "out_clk" not in delays or len(delays) < 2:
+            continue
+        # The host samples on the rising edge of out_clk, and the data changes one clk period later
+        clock = delays["out_clk"]["rise"]
+        data = [value for name, arc in delays.items() if name != "out_clk" for value in arc.values()]
+        setup = CLK_PERIOD_NS + clock - max(data) - BOARD_SETUP_NS
+        hold = CLK_PERIOD_NS + min(data) - clock - BOARD_HOLD_NS
+        print(f"  {path.name}: at {BOARD_LOAD_PF:g} pF, clk to out_clk rising {clock:.3f} ns, "
+              f"to the soft outputs {min(data):.3f} to {max(data):.3f} ns, board setup margin {setup:.3f} ns, "
+              f"hold margin {hold:.3f} ns")
+        notes.append(f"{path.name}: soft outputs against out_clk from the Liberty arcs at {BOARD_LOAD_PF:g} pF, "
+                     f"setup margin {setup:.3f} ns, hold margin {hold:.3f} ns, both arcs late (the SDC's 5% derate) "
+                     f"and no uncertainty")
+        if setup <= 0 or hold <= 0:
+            fail(f"{path.name}: the Liberty arcs give the soft outputs a setup margin of {setup:.3f} ns "
+                 f"and a hold margin of {hold:.3f} ns against out_clk")
 
     # Timing of the physical netlist with the shipped SDC and SPEF, one mode and corner a session
     print(f"handoff-check: timing of {TOP}_physical.v with each SDC and SPEF")
