@@ -10,7 +10,7 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_OUT := build/checks
 
-.PHONY: check-scan check-xprop check-clocks check-layout check-trials clock-report
+.PHONY: check-scan check-xprop check-clocks check-layout check-antenna check-trials clock-report
 
 # Flush every scan chain of the layout's netlist
 check-scan:
@@ -38,11 +38,15 @@ check-layout:
 	python3 tests/checks/layout.py --gds $(CHECK_GDS) --odb $(CHECK_ODB) --ir-dir $(CHECK_SIGNOFF)/ir \
 	  --out $(CHECK_OUT)/layout
 
+# Antenna ratios in the GDS with the kit's deck edited to count a diode only where it joins
+check-antenna:
+	python3 tests/checks/antenna.py --gds $(CHECK_GDS) --threads $(THREADS) --out $(CHECK_OUT)/antenna
+
 # Show that each check fails on a bad input
 check-trials:
 	python3 tests/checks/trials.py --odb $(CHECK_ODB) --gds $(CHECK_GDS) --chains $(CHECK_CHAINS) --threads $(THREADS) \
 	  --out $(CHECK_OUT)/trials
 
 # check-clocks and check-layout read the sign-off run's parasitics and currents, so they run after it
-PROJECT_CHECKS += check-scan check-xprop
+PROJECT_CHECKS += check-scan check-xprop check-antenna
 POST_SIGNOFF_CHECKS := check-clocks check-layout

@@ -135,8 +135,14 @@ slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 has its 44 pins. Each model is written in an OpenROAD session of its own
 with one corner loaded, so that the fast model does not take the slow
 corner's delays; the check read their clk insertion as 2.905 ns (slow),
-1.854 ns (typical) and 1.284 ns (fast) in r25. The models carry no arcs for the
-soft outputs (see the weaknesses), which the check notes and does not judge.
+1.854 ns (typical) and 1.284 ns (fast) in r25. write_timing_model leaves
+out every output whose clock is generated inside the chip, so
+flow/handoff.tcl times out_clk and the soft outputs from the clk edge at
+each load of the model's table and writes their arcs itself. The check
+fails on an output without arcs or on an arc related to its own pin, as it
+did on the models first written from r25, and reads the host's margins from
+the arcs at 10 pF. On r25's layout they are 1.034 ns of setup and 6.422 ns
+of hold at the slow corner (integration notes).
 
 The committed documents for integration are doc/integration.rst (board and
 host), doc/pad_list.rst (all 64 pads, written by `make pad-list`),
@@ -320,9 +326,6 @@ Weaknesses found and not yet answered:
   holds only a cell's master, place, orientation, status and dont-touch
   flag and a net's pins, ports, type and dont-touch flag. Other attributes,
   such as a cell's source type, are neither carried over nor checked.
-- The Liberty timing models carry no arcs for the soft outputs, because
-  their clock is generated inside the chip. Time them flat with the netlist,
-  SDC and SPEF.
 - The kit's TM2.bR deck misses two wide TopMetal2 lines side by side; the
   project's own spacing check covers the rule.
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
@@ -332,9 +335,10 @@ Weaknesses found and not yet answered:
   its four multipliers, which then stand idle for a quarter or an eighth of
   the clocks, so a smaller TAPS shortens the delay lines but removes no
   multiplier.
-- The stricter antenna deck is not part of `make release`. It is run by
-  hand on the release run's GDS (about half an hour), and its result
-  stands in the run record.
+- The stricter antenna deck runs in `make signoff` and `make release` as
+  `make check-antenna` (tests/checks/antenna.py), which writes the edited
+  deck from the kit's own at run time and fails on any marker. On r25's
+  GDS it was run by hand, before the check existed.
 - Global placement aims every net into OUTBUF, the only upright (R90)
   macro, about 283 um south and east of its pin, half the difference of the
   macro's width and height (run r25). The stages move the tie cells, the
@@ -359,9 +363,9 @@ simulation, signoff's lock, design, bench, coverage and mutants checks, the
 flow through placement, `signoff --early` on the placed database and the
 floorplan check.
 
-`make signoff` rebuilds everything from synthesis to the GDS, runs the scan
-and four-state checks, the whole sign-off run, and then the clock and layout
-checks on its parasitics and currents. `make release` does the same with
+`make signoff` rebuilds everything from synthesis to the GDS, runs the scan,
+four-state and antenna checks, the whole sign-off run, and then the clock and
+layout checks on its parasitics and currents. `make release` does the same with
 sign-off's release bars, under which any open item fails, and
 `make signoff RECORD=1` writes the run's figures to runs/signoff.csv.
 `make streaming-power`, after `make signoff`, gives the power, IR drop and
