@@ -42,17 +42,17 @@ def verilog_name(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def cut_chain(netlist, cut_netlist, flop):
+def tie_low(netlist, tied_netlist, instance, pin):
     text = netlist.read_text()
-    start = text.find(f" \\{flop} ")
+    start = text.find(f" \\{instance} ")
     if start < 0:
-        fail(f"flop {flop} not in {netlist}")
+        fail(f"instance {instance} not in {netlist}")
     end = text.find(");", start)
     cell = text[start:end]
-    cut_cell, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", cell)
+    tied_cell, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}(1'b0)", cell)
     if count != 1:
-        fail(f"no scan input on {flop}")
-    cut_netlist.write_text(text[:start] + cut_cell + text[end:])
+        fail(f"no pin {pin} on {instance}")
+    tied_netlist.write_text(text[:start] + tied_cell + text[end:])
 
 
 def write_probes(path, chains):
@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--cut", metavar="CHAIN:POSITION",
                         help="tie the scan input of one flop low, to show that the check fails")
+    parser.add_argument("--hold-gate", metavar="INSTANCE",
+                        help="tie the test enable (SCE) of one clock gate low, to show that the check fails")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
@@ -105,9 +107,16 @@ def main():
         chain, position = (int(part) for part in options.cut.split(":"))
         flop = verilog_name(chains[chain][position])
         cut_netlist = out / "netlist_cut.v"
-        cut_chain(netlist, cut_netlist, flop)
+        tie_low(netlist, cut_netlist, flop, "SCD")
         print(f"scan: trial with chain {chain} cut at position {position} ({flop}), scan input tied low")
         netlist = cut_netlist
+
+    # Hold one clock gate shut in shift for the other failing trial
+    if options.hold_gate:
+        held_netlist = out / "netlist_held.v"
+        tie_low(netlist, held_netlist, options.hold_gate, "SCE")
+        print(f"scan: trial with the test enable of {options.hold_gate} tied low")
+        netlist = held_netlist
 
     # Make cell models from the kit's Liberty
     cells = out / "cells.v"
@@ -154,7 +163,7 @@ def main():
             if line.startswith("scan:") or line.startswith("SCAN") or line.startswith("%"):
                 print(line)
         process.wait()
-    print(f"scan: done in {time.time() - start:.0f} s, log in {log.relative_to(ROOT)}")
+    print(f"scan: done in {time.time() - start:.0f} s, log in {os.path.relpath(log, ROOT)}")
 
     if process.returncode != 0 or verdict is None:
         fail(f"the bench stopped without a verdict (exit {process.returncode})")

@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--chains", default="build/gaura_wpmr/scan_chains.txt")
     parser.add_argument("--out", default="build/checks/trials")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
-    parser.add_argument("--only", nargs="+", choices=["scan", "xprop", "clocks", "clocks-parasitics", "antenna", "layout"])
+    parser.add_argument("--only", nargs="+", choices=["scan", "scan-gate", "xprop", "clocks", "clocks-parasitics", "antenna", "layout"])
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -31,6 +31,11 @@ def main():
         "scan": ([CHECKS / "scan_shift.py", "--odb", options.odb, "--chains", options.chains, "--cut", "1:1200",
                   "--threads", str(options.threads), "--out", out / "scan"],
                  r"^scan: chain 1 first flop with a wrong bit: position 1200 "),
+        # Survivor 17 of the mutant draw: one gate's test enable held low, so its registers miss shifts
+        "scan-gate": ([CHECKS / "scan_shift.py", "--odb", options.odb, "--chains", options.chains,
+                       "--hold-gate", "u_core.u_tree.u_l4.g_pending[1].u_pending_gate.u_cell",
+                       "--threads", str(options.threads), "--out", out / "scan_gate"],
+                      r"^scan: chain \d+ first flop with a wrong bit: position \d+ \(u_core\.u_tree\.u_l4\.g_pending\\\[1\\\]\."),
         "xprop": ([CHECKS / "xprop.py", "--no-reset-trial", "--out", out / "xprop"],
                   r"^XPROP FAIL: a control output was unknown"),
         "clocks": ([CHECKS / "clocks.py", "--odb", options.odb, "--late-sram-trial", "--threads", str(options.threads),

@@ -274,7 +274,7 @@ Open (signoff/pending):
   | 4 | level 5's pending register of branch 5 also loads on the odd sample | the push on the odd sample reads the register as it was before that edge, the even sample, and the next even sample of the branch reloads it before its next push; the gate tests' pending check compares every push with its branch's even sample and passes with this mutant forced in |
   | 15 | level 4's pending register of branch 0 also loads on the odd sample | the same, at level 4; the same check with this mutant forced in |
   | 32 | level 5's pending register of branch 7 loads on every even sample | level 4 sends branches 0 to 7 even, then 0 to 7 odd, so the last even load is branch 7's own, before its push; the same check with this mutant forced in |
-  | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist |
+  | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist, and with that gate's SCE pin tied low on r25's netlist (trial scan-gate of `make check-trials`) it fails with 1,158 wrong bits in chain 0, the first at a register behind the gate |
   | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, which changes at most once every four clocks, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15) |
 
 - The starting utilization, 50.8% of the frozen core against 52% within a
