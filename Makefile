@@ -121,11 +121,15 @@ ci:
 # RELEASE=1 applies the release bars, under which an open item fails, and RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
+# The antenna check reads only the GDS and runs on one core for about half an hour, so it runs beside the rest.
 signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
-	@failed=""; \
+	@failed=""; mkdir -p $(CHECK_OUT); \
+	$(MAKE) --no-print-directory check-antenna > $(CHECK_OUT)/check-antenna.log 2>&1 & antenna=$$!; \
 	for step in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for step in $(POST_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	wait $$antenna || failed="$$failed check-antenna"; \
+	cat $(CHECK_OUT)/check-antenna.log; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 

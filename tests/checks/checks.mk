@@ -48,5 +48,5 @@ check-trials:
 	  --out $(CHECK_OUT)/trials
 
 # check-clocks and check-layout read the sign-off run's parasitics and currents, so they run after it
-PROJECT_CHECKS += check-scan check-xprop check-antenna
+PROJECT_CHECKS += check-scan check-xprop
 POST_SIGNOFF_CHECKS := check-clocks check-layout

@@ -340,12 +340,16 @@ Weaknesses found and not yet answered:
   deck from the kit's own at run time and fails on any marker. On r25's
   GDS it was run by hand, before the check existed.
 - Global placement aims every net into OUTBUF, the only upright (R90)
-  macro, about 283 um south and east of its pin, half the difference of the
-  macro's width and height (run r25). The stages move the tie cells, the
-  drivers of its inputs and the flops that register its outputs to the pins
-  afterwards; the other formatter cells stay where the placer put them.
-  The placer's code was not read, and no workaround in the placer was
-  tried.
+  macro, 282.9 um east and south of its pin, half the difference of the
+  macro's width and height (run r25). The public source of OpenROAD's
+  global placer shows the cause (Pin::updateCoordi, read for run r27; the
+  installed build's own source is not on the machine). For a fixed
+  instance it turns each pin about the master's center and then adds the
+  master's half width and half height to the instance's lower-left corner,
+  where a turned instance needs its half height and half width. The stages
+  move the tie cells, the drivers of its inputs and the flops that register
+  its outputs to the pins afterwards; the other formatter cells stay where
+  the placer put them. No workaround in the placer was tried.
 
 ## Using the repository
 
