@@ -281,7 +281,7 @@ so at the host the setup margin is 7.5 ns plus the out_clk delay, less the
 soft output's delay and 6.0 ns, and the hold margin is 7.5 ns plus the soft
 output's delay, less the out_clk delay and 1.0 ns. Like every arc of the
 models, these are late delays with the functional SDC's 5% derate. Read
-from r25's layout at 10 pF, the margins are 1.034 ns and 6.422 ns at the
+in release run r27 at 10 pF, the margins are 1.034 ns and 6.422 ns at the
 slow corner and 1.280 ns and 6.250 ns at the fast corner, before clock
 uncertainty. The port timing table above, which sign-off's flat timing
 gives, stays the reference.

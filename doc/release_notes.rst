@@ -12,7 +12,11 @@ folder) ended in SIGNOFF FAIL on the mutant bar over all modules, 25 of 30
 against 26, with the other 29 checks and every own check passing. Its
 earlier release runs, r19 (commit d7d3bfe, before the leaf change) and r23
 (commit 68b75c0, before the tie cells were moved), ended the same way.
-Release 1.1 at commit f2cd68c remains the signed-off release.
+Release 1.1 at commit f2cd68c remains the signed-off release. Release 1.2's
+latest release run, r27 (commit bfaf666, built from an empty folder at
+6821096),
+rebuilt r25's layout byte for byte and ended the same way, with the
+antenna check and the new hand-off models below.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,6 +53,12 @@ Changes since release 1.1
   nothing fails.
 - Unit tests of every gate's enable (tests/unit/gating/), the power
   analysis scripts (tests/power/) and design review cases G1 to G8.
+- From run r27: ``make signoff`` and ``make release`` run the stricter
+  antenna deck as an own check (``make check-antenna``), the Liberty models
+  of the hand-off give out_clk and the soft outputs arcs from clk, which
+  write_timing_model left out, and ``make check-trials`` shows the scan
+  shift simulation failing with the test enable of mutant survivor 17's
+  gate held low.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)
@@ -93,6 +103,11 @@ empty build folder (runs/r25_release.rst).
   report and the latency report.
 - The stricter antenna deck, run by hand with KLayout on the r25 GDS: no
   marker.
+- In release run r27 (runs/r27_release.rst), on the same layout rebuilt
+  byte for byte: the sign-off command under its release bars and every own
+  check again, with the same result, ``make check-antenna`` (no marker),
+  ``make handoff`` and ``make handoff-check`` with the new Liberty arcs,
+  and ``make check-trials``.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
 
@@ -108,9 +123,11 @@ What was not checked
   databases byte for byte, but ran no sign-off of its own.
 - The five surviving mutants were not proved equivalent. The own checks
   that stand in are simulations.
-- The stricter antenna deck is not part of ``make release``; it was run by
-  hand. Global placement aims the nets into OUTBUF, the upright macro,
-  about 283 um off their pins; the placer's code was not read (README).
+- Global placement aims the nets into OUTBUF, the upright macro, 282.9 um
+  off their pins. The cause was read in the placer's public source, not in
+  the installed build's, and no workaround was tried (README).
+- Streaming power, the clock report and the latency report were not made
+  again in r27, whose layout is r25's.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -36,6 +36,7 @@ r23  68b75c0  release, FAIL        +0.295  0       +0.041   0         0         
 r24  68b75c0  GDS, other clone     +0.295  0       +0.041   0         not run       1.04 mm2   r24_second_clone.rst
 r25  dd58b77  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r25_release.rst
 r26  dd58b77  GDS, other clone     +0.250  0       +0.032   0         not run       1.04 mm2   r26_second_clone.rst
+r27  bfaf666  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r27_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -76,7 +77,10 @@ long tie wires into OUTBUF on r23's GDS, and is the release run of that
 commit from an empty folder; it fails on the mutant bar alone, like r23,
 and the stricter deck marks nothing on its GDS. r26 is a second fresh
 clone of r25's build, with r25's databases byte for byte; its row gives
-r25's sign-off figures.
+r25's sign-off figures. r27 is a release run from an empty folder of the
+commit that adds the antenna check to ``make release`` and the clock arcs
+to the hand-off models; it rebuilt r25's databases byte for byte and ended
+the same way, with every figure equal to r25's.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -13,33 +13,35 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r25, the release run of release
-1.2: SRAM rows along the north and south core edges with their pins facing
+The picture is the finished layout of run r25, which release run r27 of
+release 1.2 rebuilt byte for byte: SRAM rows along the north and south core edges with their pins facing
 the logic, OUTBUF upright at the east end, the ADC pads on the west and the
 soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. In its release run r25, a fresh clone of
-commit 54cf85a beside a copy of the locked limits, with build/ a link to an
-empty cache folder, built every stage with `make final THREADS=8`, and
-`make release THREADS=8` judged that layout after the clone had pulled
-commit dd58b77, which changes only the renewed runs/signoff.csv and the
-layout picture. It ended in SIGNOFF FAIL on one item, the mutant bar over
-all modules: 25 of 30 caught (83.3%) against 85%. The five survivors change
-no output while scan_en is low, and the command's proof leaves them
-undecided on this design (see Open). The other 29 checks passed, with the
-record of runs/signoff.csv, which was renewed from the same layout before
-the release sign-off, and every own check passed: floorplan (with the
-starting utilization listed as a miss), scan shift, four-state, clocks
-with the SRAM table, TopMetal2 spacing and current density. Release 1.1 at
-commit f2cd68c (run r15) remains the signed-off release. The earlier
-release runs of release 1.2, r19 (commit d7d3bfe) and r23 (commit
-68b75c0), ended the same way. r25 differs from r23 only in the SRAMs' tie
-cells, which now stand next to their pins, and in a diode at each tied
-input whose tie cell stands over 30 um away. The stricter antenna deck,
-which marked three long tie wires into OUTBUF on r23's GDS, marks nothing
-on r25's (run by hand, see Closed).
+Release 1.2 is not signed off. Its latest release run, r27, is a fresh
+clone of commit 6821096 beside a copy of the locked limits, with build/ a
+link to an empty cache folder. It built every stage with `make final
+THREADS=8`, and `make release THREADS=8` judged that layout after the clone
+had pulled commit bfaf666, which changes no input of a stage. Every
+database and the DEF of r27 equal those of the previous release run, r25
+(commit 54cf85a, judged at dd58b77), byte for byte, and both runs ended in
+SIGNOFF FAIL on one item, the mutant bar over all modules: 25 of 30 caught
+(83.3%) against 85%. The five survivors change no output while scan_en is
+low, and the command's proof leaves them undecided on this design (see
+Open). The other 29 checks passed, with the record of runs/signoff.csv,
+which r25 renewed from the same layout, and every own check passed:
+floorplan (with the starting utilization listed as a miss), scan shift,
+four-state, clocks with the SRAM table, TopMetal2 spacing, current density
+and, from r27, the stricter antenna check (0 markers). The figures below
+are r25's, and r27 gave the same. Release 1.1 at commit f2cd68c (run r15)
+remains the signed-off release. The earlier release runs of release 1.2,
+r19 (commit d7d3bfe) and r23 (commit 68b75c0), ended the same way. r25
+differs from r23 only in the SRAMs' tie cells, which now stand next to
+their pins, and in a diode at each tied input whose tie cell stands over
+30 um away. The stricter antenna deck, which marked three long tie wires
+into OUTBUF on r23's GDS, marks nothing on r25's.
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
@@ -66,7 +68,7 @@ saving of 15% there.
 | Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS; 0.36% and 0.35% while streaming | r25 |
 | Power | none given; goal 85 mW, aim 50 mW | 37.8 mW, estimate (workload, typical corner, activity without cell delays); 147.0 mW while streaming | r25 |
 | Current density | technology LEF limits | worst 77.4% of the limit (VSS on Metal4, a bound), 99.3% while streaming (VSS on Metal2, a bound); TopMetal2 spacing 0 errors | r25 |
-| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (by hand) | r25 |
+| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (by hand in r25, `make check-antenna` in r27) | r25, r27 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r25 |
 
 Release 1.2 against release 1.1, all three release runs at 8 threads from
@@ -106,8 +108,9 @@ runs/r19_release.rst give the details, runs/r17_power_analysis.rst the
 power analysis before the change, runs/r18_gated_clock_tree.rst and
 runs/r22_leaf_buffers.rst the trials of the clock stage, and
 doc/release_notes.rst what release 1.2 contains and what was and was not
-checked. Later commits change only documents and records, none of which is
-an input of a flow stage.
+checked. runs/r27_release.rst gives the release run of commit bfaf666,
+whose layout is r25's. Later commits change only documents and records,
+none of which is an input of a flow stage.
 
 ## Hand-off
 
@@ -127,9 +130,10 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-On the layout of r25, `make handoff` built every view and
-`make handoff-check` passed, in the release clone after the release run,
-as they did on r12's, r15's, r19's and r23's. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+In release run r27, on r25's layout rebuilt byte for byte, `make handoff`
+built every view and `make handoff-check` passed, in the release clone
+after the release run, as they did on r12's, r15's, r19's, r23's and
+r25's. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
@@ -141,8 +145,8 @@ flow/handoff.tcl times out_clk and the soft outputs from the clk edge at
 each load of the model's table and writes their arcs itself. The check
 fails on an output without arcs or on an arc related to its own pin, as it
 did on the models first written from r25, and reads the host's margins from
-the arcs at 10 pF. On r25's layout they are 1.034 ns of setup and 6.422 ns
-of hold at the slow corner (integration notes).
+the arcs at 10 pF. In r27 they are 1.034 ns of setup and 6.422 ns of hold
+at the slow corner, late arcs without uncertainty (integration notes).
 
 The committed documents for integration are doc/integration.rst (board and
 host), doc/pad_list.rst (all 64 pads, written by `make pad-list`),
@@ -240,12 +244,20 @@ Closed:
   counts no diode joined only through a higher metal (sign-off's notes on
   closing, IHP SG13G2) marked three of those wires at ratios of 201.5 to
   280.6 against 200. On r25's GDS the same copy, run by hand, marks
-  nothing; the kit's own deck, which sign-off runs, passes both.
+  nothing, and so does `make check-antenna` in r27; the kit's own deck,
+  which sign-off runs, passes both.
+- The stricter antenna deck is an own check (`make check-antenna`,
+  tests/checks/antenna.py), which `make signoff` and `make release` run
+  beside the other checks: 0 markers on r25's and r27's GDS, about 30 min
+  on one core. Its trial, a 0.13 um2 gate on 60 um2 of Metal1 whose
+  diffusion joins only through Metal2, fails it; the kit's own deck passes
+  that layout.
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
-  `make handoff-check`), the clock report and the latency report, all of
-  r25.
+  `make handoff-check`) of r27, whose Liberty models give out_clk and the
+  soft outputs arcs from clk; the clock report and the latency report of
+  r25, whose layout r27 rebuilt byte for byte.
 
 Open (signoff/pending):
 - The mutant bar over all modules, 25 of 30 caught (83.3%) against 85%. The
@@ -260,9 +272,9 @@ Open (signoff/pending):
   20 CPU seconds a mutant stayed as it was. The chip bench is locked, and
   an extra bench does not count at a release, so no test of the project's
   can catch them there. Run r20 repeated the check with the installed
-  command (1.6d), the release runs r23 and r25 ran it again, and so did a
-  run of the mutant check alone on commit 126e79c: the same draw and the
-  same survivors each time. The command's guide
+  command (1.6d), the release runs r23, r25 and r27 ran it again, and so
+  did runs of the mutant check alone on commits 126e79c and 6821096: the
+  same draw and the same survivors each time. The command's guide
   gives the proof about a minute, while the command line of each
   survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
   proof log is empty. Two trials that also held the gates' SCE pin, and
@@ -335,10 +347,6 @@ Weaknesses found and not yet answered:
   its four multipliers, which then stand idle for a quarter or an eighth of
   the clocks, so a smaller TAPS shortens the delay lines but removes no
   multiplier.
-- The stricter antenna deck runs in `make signoff` and `make release` as
-  `make check-antenna` (tests/checks/antenna.py), which writes the edited
-  deck from the kit's own at run time and fails on any marker. On r25's
-  GDS it was run by hand, before the check existed.
 - Global placement aims every net into OUTBUF, the only upright (R90)
   macro, 282.9 um east and south of its pin, half the difference of the
   macro's width and height (run r25). The public source of OpenROAD's
