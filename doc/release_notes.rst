@@ -125,7 +125,8 @@ What was not checked
   that stand in are simulations.
 - Global placement aims the nets into OUTBUF, the upright macro, 282.9 um
   off their pins. The cause was read in the placer's public source, not in
-  the installed build's, and no workaround was tried (README).
+  the installed build's. A workaround was tried at placement only (run
+  r28) and not taken into the flow (README).
 - Streaming power, the clock report and the latency report were not made
   again in r27, whose layout is r25's.
 

@@ -37,6 +37,7 @@ r24  68b75c0  GDS, other clone     +0.295  0       +0.041   0         not run   
 r25  dd58b77  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r25_release.rst
 r26  dd58b77  GDS, other clone     +0.250  0       +0.032   0         not run       1.04 mm2   r26_second_clone.rst
 r27  bfaf666  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r27_release.rst
+r28  33f7b64  placement trial      -0.17   -0.29   not run  n/a       n/a           n/a        r28_outbuf_pin_trial.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -80,7 +81,10 @@ clone of r25's build, with r25's databases byte for byte; its row gives
 r25's sign-off figures. r27 is a release run from an empty folder of the
 commit that adds the antenna check to ``make release`` and the clock arcs
 to the hand-off models; it rebuilt r25's databases byte for byte and ended
-the same way, with every figure equal to r25's.
+the same way, with every figure equal to r25's. r28 is a trial of the
+placement stage on r27's grid database with stand-in ports for OUTBUF's
+pins during global placement; its row gives the stage's own slack at
+placement, and the flow kept its stage as it was.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -357,7 +357,10 @@ Weaknesses found and not yet answered:
   where a turned instance needs its half height and half width. The stages
   move the tie cells, the drivers of its inputs and the flops that register
   its outputs to the pins afterwards; the other formatter cells stay where
-  the placer put them. No workaround in the placer was tried.
+  the placer put them. Run r28 stood top-level ports in for OUTBUF's pins
+  during global placement, judged at placement only: the wire length of
+  OUTBUF's nets fell from 10.3 to 9.3 mm and that of the whole design rose
+  by 0.4%, so the flow was left as it is.
 
 ## Using the repository
 
