@@ -176,6 +176,9 @@ switch $view {
     read_db [file join $build_dir 6_final.odb]
     read_mode func 1
     read_spef [env_or HANDOFF_SPEF ""]
+
+    # Write nominal delays, since the integrator applies the derate of the chip's own analysis
+    unset_timing_derate
     set path [file join $out_dir ${top}_$corner.lib]
     write_timing_model -library_name ${top}_$corner -cell_name $top $path
 

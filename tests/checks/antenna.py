@@ -15,12 +15,15 @@ CHECKS = ROOT / "tests" / "checks"
 TOP = "gaura_wpmr"
 
 # The kit's deck counts a diode on a net as soon as any metal joins it, so a long wire on a gate passes
-# when a driver's diffusion joins only on a higher metal, which the chip's macro pins allow. Each edit below
-# drops the diode flag and zeroes a layer's ratio only where a diode is joined at that layer or below.
+# when a driver's diffusion joins only on a higher metal, which the chip's macro pins allow. The edits below
+# hold every net to the limits without a diode, and scale a layer's ratio down by the ratio of the two
+# limits (Ant.b to Ant.e on metals, Ant.d to Ant.f on vias) only where a diode joins at that layer or below.
+PROTECTED = ("#{var == 'm' ? drc_rules['Ant_b'].to_f / drc_rules['Ant_e'].to_f"
+             " : drc_rules['Ant_d'].to_f / drc_rules['Ant_f'].to_f}")
 EDITS = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),
-    (r"area\(#\{var\}\)", r"area(d) > 0.16 ? 0 : \g<0>"),
+    (r"area\(#\{var\}\)", f"(area(d) > 0.16 ? {PROTECTED} : 1) * \\g<0>"),
 ]
 
 # Rule families that every run of the deck must report, empty or not
@@ -47,10 +50,10 @@ def write_deck(out):
     return deck, None
 
 
-def write_trial(out):
-    # A 0.13 um2 gate with 60 um2 of Metal1, and a diffusion joined only through Metal2
-    gds = out / "trial.gds"
-    result = subprocess.run(["klayout", "-b", "-r", str(CHECKS / "antenna_trial.py"), "-rd", f"out={gds}"],
+def write_trial(out, case):
+    gds = out / f"trial_{case}.gds"
+    result = subprocess.run(["klayout", "-b", "-r", str(CHECKS / "antenna_trial.py"), "-rd", f"out={gds}",
+                             "-rd", f"case={case}"],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT)
     if result.returncode != 0 or not gds.is_file():
         return None, f"the trial layout was not written: {result.stdout.strip()[-300:]}"
@@ -73,7 +76,9 @@ def main():
     parser.add_argument("--topcell", default=TOP)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
-    parser.add_argument("--trial", action="store_true", help="run on a small layout that must fail")
+    parser.add_argument("--trial", choices=["far-diode", "large-area"],
+                        help="run on a small layout that must fail: a diode joined only through Metal2, "
+                             "or one on Metal1 under a wire beyond the limit with a diode")
     parser.add_argument("--out", default="build/checks/antenna")
     options = parser.parse_args()
 
@@ -90,7 +95,7 @@ def main():
         stop(problem)
     gds, topcell = ROOT / options.gds, options.topcell
     if options.trial:
-        gds, problem = write_trial(out)
+        gds, problem = write_trial(out, options.trial)
         topcell = "trial"
         if problem:
             stop(problem)

@@ -35,11 +35,8 @@ def libraries(corner):
             kit / "sg13g2_sram" / "lib" / f"RM_IHPSG13_1P_256x16_c2_bm_bist_{speed}_{supply}_{sram}.lib"]
 
 
-# Board side of the soft outputs, from the specification's port budgets
-CLK_PERIOD_NS = 7.5
+# Board load of the forwarded outputs, from the specification's port budgets
 BOARD_LOAD_PF = 10.0
-BOARD_SETUP_NS = 6.0
-BOARD_HOLD_NS = 1.0
 
 
 def table_at(text, kind, load):
@@ -100,6 +97,15 @@ def read_lef(path):
         elif pin and words[0] == "RECT":
             pins[pin]["rects"].append([float(word) for word in words[1:5]])
     return macro, size, pins
+
+
+def run_board(corner, model, board, out, threads):
+    environment = dict(os.environ, HANDOFF_MODEL=str(model), HANDOFF_BOARD=str(board))
+    log = out / f"board_{corner}.log"
+    with open(log, "w") as output:
+        result = subprocess.run(["sta", "-no_splash", "-threads", str(threads), "-exit", str(CHECKS / "handoff_board.tcl")],
+                                stdout=output, stderr=subprocess.STDOUT, env=environment, cwd=ROOT, timeout=600)
+    return result.returncode, log.read_text()
 
 
 def run_sta(name, settings, out, threads):
@@ -239,6 +245,11 @@ def main():
     print("handoff-check: Liberty timing models")
     wrapper = out / "model.v"
     wrapper.write_text(f"module chip;\n  {TOP} u_block ();\nendmodule\n")
+    board = out / "board.v"
+    board.write_text("module board (input clk, output out_clk, output [7:0] out_data, output out_valid, output out_sos);\n"
+                     f"  {TOP} u_chip (.clk(clk), .out_clk(out_clk), .out_data(out_data), .out_valid(out_valid), "
+                     ".out_sos(out_sos));\nendmodule\n")
+    board_slack = {}
     reference = None
     for corner in CORNERS:
         path = handoff / f"{TOP}_{corner}.lib"
@@ -262,42 +273,30 @@ def main():
             fail(f"{path.name} clk insertion {delay:.3f} ns is not below the slower corner's {reference:.3f} ns")
         reference = delay
         bare = []
-        blocks = {}
-        for block in re.split(r'\n    pin\(', model)[1:]:
+        parts = re.split(r'\n    (pin|bus)\(', model)
+        for kind, block in zip(parts[1::2], parts[2::2]):
             name = block.split('"')[1]
-            blocks[name] = block
+            if kind != "pin":
+                continue
             if 'direction : output' in block and "timing()" not in block:
                 bare.append(name)
             if re.search(rf'related_pin : "{re.escape(name)}"', block):
                 fail(f"{path.name}: {name} has arcs related to itself")
+            if name.startswith("out_") and clk_arc(block) is None:
+                fail(f"{path.name}: {name} has no rising_edge arc from clk")
         if bare:
             fail(f"{path.name}: outputs without arcs {', '.join(bare)}")
             continue
 
-        # Read the forwarded interface as the board would, from the clk arcs at the board load
-        delays = {}
-        for name in [n for n in blocks if n.startswith("out_")]:
-            arc = clk_arc(blocks[name])
-            if arc is None:
-                fail(f"{path.name}: {name} has no rising_edge arc from clk")
-                continue
-            delays[name] = arc
-        if "out_clk" not in delays or len(delays) < 2:
+        # Time the soft outputs against out_clk on a board that holds the model
+        code, text = run_board(corner, path, board, out, options.threads)
+        found = {delay: re.search(rf"^handoff-board: slack {delay} (\S+)", text, re.M) for delay in ("max", "min")}
+        if code != 0 or not all(found.values()):
+            fail(f"the board timing of {path.name} did not finish, see {out / f'board_{corner}.log'}")
             continue
-        # The host samples on the rising edge of out_clk, and the data changes one clk period later
-        clock = delays["out_clk"]["rise"]
-        data = [value for name, arc in delays.items() if name != "out_clk" for value in arc.values()]
-        setup = CLK_PERIOD_NS + clock - max(data) - BOARD_SETUP_NS
-        hold = CLK_PERIOD_NS + min(data) - clock - BOARD_HOLD_NS
-        print(f"  {path.name}: at {BOARD_LOAD_PF:g} pF, clk to out_clk rising {clock:.3f} ns, "
-              f"to the soft outputs {min(data):.3f} to {max(data):.3f} ns, board setup margin {setup:.3f} ns, "
-              f"hold margin {hold:.3f} ns")
-        notes.append(f"{path.name}: soft outputs against out_clk from the Liberty arcs at {BOARD_LOAD_PF:g} pF, "
-                     f"setup margin {setup:.3f} ns, hold margin {hold:.3f} ns, both arcs late (the SDC's 5% derate) "
-                     f"and no uncertainty")
-        if setup <= 0 or hold <= 0:
-            fail(f"{path.name}: the Liberty arcs give the soft outputs a setup margin of {setup:.3f} ns "
-                 f"and a hold margin of {hold:.3f} ns against out_clk")
+        board_slack[corner] = {delay: float(match.group(1)) for delay, match in found.items()}
+        print(f"  {path.name}: soft outputs on the board at {BOARD_LOAD_PF:g} pF, "
+              f"setup {board_slack[corner]['max']:.4f} ns, hold {board_slack[corner]['min']:.4f} ns")
 
     # Timing of the physical netlist with the shipped SDC and SPEF, one mode and corner a session
     print(f"handoff-check: timing of {TOP}_physical.v with each SDC and SPEF")
@@ -352,12 +351,37 @@ def main():
                 fail(f"{mode} {corner} {side} slack {mine:.6f} ns against sign-off's {theirs:.6f} ns")
         rows.append(row)
 
+    # Hold the board's reading of each model to the flat timing of the soft outputs. The model cannot
+    # credit the clock path that out_clk and the soft outputs share, so it may read less, never more.
+    board_rows = []
+    for corner in CORNERS:
+        text = results[("func", corner)][1]
+        flat = {delay: re.search(rf"^handoff-sta: out_clk slack {delay} (\S+)", text, re.M) for delay in ("max", "min")}
+        if corner not in board_slack:
+            continue
+        if not all(flat.values()):
+            fail(f"func {corner}: the flat timing gave no out_clk slack")
+            continue
+        for delay, side in (("max", "setup"), ("min", "hold")):
+            model, theirs = board_slack[corner][delay], float(flat[delay].group(1))
+            board_rows.append(f"{corner:<16} {side:<6} {model:>10.6f} {theirs:>10.6f} {model - theirs:>9.6f}")
+            if model > theirs + SLACK_TOLERANCE_NS:
+                fail(f"{corner}: the model reads {side} slack {model:.6f} ns on the soft outputs, "
+                     f"more than the flat {theirs:.6f} ns")
+            if model < 0:
+                fail(f"{corner}: the model reads {side} slack {model:.6f} ns on the soft outputs")
+    if len(board_rows) != 2 * len(CORNERS):
+        fail("the soft outputs were not timed from every model")
+
     # Table of slack against sign-off
     lines = [f"{'Mode':<13} {'Corner':<16} {'Setup':>10} {'Sign-off':>10} {'Diff':>9} {'Hold':>10} {'Sign-off':>10} {'Diff':>9}"]
     for row in rows:
         cells = [f"{value:.6f}" if isinstance(value, float) else "none" for value in row[2:]]
         lines.append(f"{row[0]:<13} {row[1]:<16} {cells[0]:>10} {cells[1]:>10} {cells[2]:>9} "
                      f"{cells[3]:>10} {cells[4]:>10} {cells[5]:>9}")
+    lines.append("")
+    lines.append(f"{'Soft outputs':<16} {'Check':<6} {'Model':>10} {'Flat':>10} {'Diff':>9}")
+    lines += board_rows
     lines += [f"note: {note}" for note in notes]
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(f"  {line}" for line in lines))

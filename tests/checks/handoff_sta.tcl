@@ -64,3 +64,13 @@ report_checks -path_delay max -format full_clock_expanded -digits 4 > $reports.s
 report_checks -path_delay min -format full_clock_expanded -digits 4 > $reports.hold.rpt
 report_worst_slack -max -digits 6
 report_worst_slack -min -digits 6
+
+# Report the soft outputs against out_clk where the mode has it
+if {[llength [get_clocks -quiet out_clk]] > 0} {
+  foreach delay {max min} {
+    set path_end [find_timing_paths -path_group out_clk -path_delay $delay]
+    if {[llength $path_end] > 0} {
+      puts "handoff-sta: out_clk slack $delay [format %.6f [get_property $path_end slack]]"
+    }
+  }
+}

@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--chains", default="build/gaura_wpmr/scan_chains.txt")
     parser.add_argument("--out", default="build/checks/trials")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
-    parser.add_argument("--only", nargs="+", choices=["scan", "scan-gate", "xprop", "clocks", "clocks-parasitics", "antenna", "layout"])
+    parser.add_argument("--only", nargs="+", choices=["scan", "scan-gate", "xprop", "clocks", "clocks-parasitics", "antenna", "antenna-area", "layout"])
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -44,8 +44,12 @@ def main():
         "clocks-parasitics": ([CHECKS / "clocks.py", "--odb", options.odb, "--spef-dir", out / "no_parasitics",
                                "--threads", str(options.threads), "--out", out / "clocks_parasitics"],
                               r"^clocks: MISS missing parasitics "),
-        "antenna": ([CHECKS / "antenna.py", "--trial", "--threads", str(options.threads), "--out", out / "antenna"],
+        "antenna": ([CHECKS / "antenna.py", "--trial", "far-diode", "--threads", str(options.threads),
+                     "--out", out / "antenna"],
                     r"^antenna: MISS Ant\.b_Metal1: 1 markers$"),
+        "antenna-area": ([CHECKS / "antenna.py", "--trial", "large-area", "--threads", str(options.threads),
+                          "--out", out / "antenna_area"],
+                         r"^antenna: MISS Ant\.b_Metal1: 1 markers$"),
         "layout": ([CHECKS / "layout.py", "--odb", options.odb, *layout_source, "--trial", "--out", out / "layout"],
                    r"^FAIL check-layout: tm2, current$"),
     }
