@@ -275,13 +275,20 @@ Manifest             each view's file, what it covers and its size
 ===================  ============================================================
 
 The Liberty models give out_clk and each soft output an arc from the rising
-edge of clk, over the output pad's load range of 1 to 15 pF. The soft
-outputs change one clk period after the clk edge from which out_clk rises,
-so at the host the setup margin is 7.5 ns plus the out_clk delay, less the
-soft output's delay and 6.0 ns, and the hold margin is 7.5 ns plus the soft
-output's delay, less the out_clk delay and 1.0 ns. Like every arc of the
-models, these are late delays with the functional SDC's 5% derate. Read
-in release run r27 at 10 pF, the margins are 1.034 ns and 6.422 ns at the
-slow corner and 1.280 ns and 6.250 ns at the fast corner, before clock
-uncertainty. The port timing table above, which sign-off's flat timing
-gives, stays the reference.
+edge of clk, over the output pad's load range of 1 to 15 pF. Like every arc
+of the models, these are nominal delays at their corner, so apply your own
+derate and clock uncertainty. The soft outputs change only on the clk edges
+between out_clk's rising edges, while the arcs start at every clk edge. To
+time them at the board, clock the model's clk pin, define out_clk as a
+clock generated from clk divided by 2 on the model's out_clk pin, propagate
+both, and set the output delays of the port timing table against out_clk.
+Add a hold multicycle of one clk period from clk to out_clk
+(``set_multicycle_path -hold 1 -start``), because hold is otherwise checked
+against the out_clk edge that coincides with a launch that never happens.
+``make handoff-check`` times each model in this way at 10 pF, with the
+functional SDC's 5% derate and its uncertainties (tests/checks/handoff_board.tcl).
+On r27's layout this gives +0.071 ns of setup and +5.642 ns of hold at the
+slow corner, and +0.741 ns and +5.910 ns at the fast corner. These lie 0.08
+to 0.21 ns below sign-off's flat figures, because a model cannot credit the
+clock path that out_clk and the soft outputs share inside the chip. The port
+timing table above, which sign-off's flat timing gives, stays the reference.

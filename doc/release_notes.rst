@@ -55,10 +55,12 @@ Changes since release 1.1
   analysis scripts (tests/power/) and design review cases G1 to G8.
 - From run r27: ``make signoff`` and ``make release`` run the stricter
   antenna deck as an own check (``make check-antenna``), the Liberty models
-  of the hand-off give out_clk and the soft outputs arcs from clk, which
-  write_timing_model left out, and ``make check-trials`` shows the scan
-  shift simulation failing with the test enable of mutant survivor 17's
-  gate held low.
+  of the hand-off give out_clk and the soft outputs nominal arcs from clk,
+  which write_timing_model left out, ``make handoff-check`` times the soft
+  outputs from each model on a board with the constraints that the
+  integration notes give, and ``make check-trials`` shows the scan shift
+  simulation failing with the test enable of mutant survivor 17's gate
+  held low.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)

@@ -140,6 +140,76 @@ behind that gate. The scan shift simulation therefore catches that
 survivor's change, which sign-off's bench cannot, because the locked bench
 never raises scan_en.
 
+Corrections after a review of the new checks
+--------------------------------------------
+
+A review of the three additions, by a reviewer who had no part in them,
+found these faults, each shown with a case. All were fixed in the clone
+after the release run, on the same databases.
+
+- The clk arcs were written as late delays with the SDC's 5% derate, while
+  write_timing_model writes nominal delays (its out_clk arc read 5.711 ns
+  at 1 pF, the late arc 5.997 ns), and the check's hand formula took the
+  late out_clk as the capture clock. It read 1.034 ns of setup margin at
+  the slow corner, where sign-off has 0.475 ns before uncertainty. The
+  arcs are now nominal, like the rest of each model.
+- Read in STA with the arcs alone, the soft outputs show a false hold miss
+  of about -1.1 ns, since the arcs start at every clk edge. The
+  integration notes now give the board constraints, a clock generated on
+  out_clk and a hold multicycle of one clk period, and the check times each
+  model on a board with them (tests/checks/handoff_board.tcl), the 5%
+  derate and the uncertainties, in place of the formula. It fails where a
+  model reads more slack than the flat timing of the same corner or any
+  negative slack.
+- The check cut each pin's text at the next pin, so the last pin of a bus
+  took in the next bus header. It now cuts at both.
+- The antenna edits zeroed a layer's ratio wherever a diode joined, so a
+  net beyond the limit with a diode (Ant.e, 20,000) passed. The edits now
+  scale such a ratio by Ant_b / Ant_e on metals and Ant_d / Ant_f on vias,
+  both read from the kit's rule values, and a second trial (3,000 um2 of
+  Metal1 on a 0.13 um2 gate with the diffusion on Metal1, which the kit's
+  deck marks with seven Ant.e markers) fails the check with an Ant.b_Metal1
+  marker.
+- The README said that sign-off runs the kit's antenna deck. Its antenna
+  check is OpenROAD's check_antennas on the final database, and its DRC
+  decks hold no antenna rule. The records of r23 and r25 say the same and
+  are wrong on that point.
+
+One point stays open: write_timing_model's own arcs on irq, spi_miso and
+scan_out carry the output pad's 10 to 90% transitions in a model that
+declares 20 to 80% thresholds, while the clk arcs are converted.
+
+After the fixes, ``make handoff`` and ``make handoff-check`` in the clone
+gave::
+
+    gaura_wpmr_slow_1p08V_125C.lib: soft outputs on the board at 10 pF, setup 0.0712 ns, hold 5.6423 ns
+    gaura_wpmr_typ_1p20V_25C.lib: soft outputs on the board at 10 pF, setup 0.5186 ns, hold 5.7838 ns
+    gaura_wpmr_fast_1p32V_m40C.lib: soft outputs on the board at 10 pF, setup 0.7409 ns, hold 5.9104 ns
+    Soft outputs     Check       Model       Flat      Diff
+    slow_1p08V_125C  setup    0.071170   0.250305 -0.179135
+    slow_1p08V_125C  hold     5.642263   5.856826 -0.214563
+    fast_1p32V_m40C  setup    0.740908   0.818102 -0.077194
+    fast_1p32V_m40C  hold     5.910357   6.000231 -0.089874
+    PASS handoff-check
+
+The models read 0.08 to 0.21 ns less than the flat timing, about the
+clock reconvergence credit of the clock path that out_clk and the soft
+outputs share (0.227 ns at the slow corner), which a model cannot give.
+The flat timing of the shipped views still equals sign-off's in all nine
+mode and corner pairs. With the slow model's out_clk arc raised by 0.3 ns
+by hand, the check fails::
+
+    handoff-check: FAIL slow_1p08V_125C: the model reads setup slack 0.356168 ns on the soft outputs, more than the flat 0.250305 ns
+
+The antenna check with the scaled edits, run on r27's GDS at 4 threads,
+passed in 32 min::
+
+    antenna: 31 rule categories, 0 markers
+    PASS check-antenna
+
+and both antenna trials (``trials.py --only antenna antenna-area``) failed
+it as they should, each with one Ant.b_Metal1 marker.
+
 Not run
 -------
 

@@ -130,10 +130,10 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-In release run r27, on r25's layout rebuilt byte for byte, `make handoff`
-built every view and `make handoff-check` passed, in the release clone
-after the release run, as they did on r12's, r15's, r19's, r23's and
-r25's. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+In release run r27's clone, on r25's layout rebuilt byte for byte, `make
+handoff` built every view and `make handoff-check` passed at commit
+fe2ce41, after the release run, as they did on r12's, r15's, r19's, r23's
+and r25's layouts. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
@@ -142,11 +142,16 @@ corner's delays; the check read their clk insertion as 2.905 ns (slow),
 1.854 ns (typical) and 1.284 ns (fast) in r25. write_timing_model leaves
 out every output whose clock is generated inside the chip, so
 flow/handoff.tcl times out_clk and the soft outputs from the clk edge at
-each load of the model's table and writes their arcs itself. The check
-fails on an output without arcs or on an arc related to its own pin, as it
-did on the models first written from r25, and reads the host's margins from
-the arcs at 10 pF. In r27 they are 1.034 ns of setup and 6.422 ns of hold
-at the slow corner, late arcs without uncertainty (integration notes).
+each load of the model's table and writes their arcs itself, as nominal
+delays like the rest of the model. The check fails on an output without
+arcs or on an arc related to its own pin, as it did on the models first
+written from r25, and times the soft outputs against out_clk on a board
+that holds each model, with the board constraints that the integration
+notes give. It fails where a model reads more slack than the flat timing
+or any negative slack. On r27's layout the models read +0.071 ns of setup
+and +5.642 ns of hold at the slow corner, 0.18 and 0.21 ns below the flat
+figures, because a model cannot credit the clock path that out_clk and the
+soft outputs share.
 
 The committed documents for integration are doc/integration.rst (board and
 host), doc/pad_list.rst (all 64 pads, written by `make pad-list`),
@@ -244,14 +249,21 @@ Closed:
   counts no diode joined only through a higher metal (sign-off's notes on
   closing, IHP SG13G2) marked three of those wires at ratios of 201.5 to
   280.6 against 200. On r25's GDS the same copy, run by hand, marks
-  nothing, and so does `make check-antenna` in r27; the kit's own deck,
-  which sign-off runs, passes both.
+  nothing, and so does `make check-antenna` in r27. The kit's own deck,
+  run by hand, and sign-off's antenna check, which is OpenROAD's
+  check_antennas, pass both.
 - The stricter antenna deck is an own check (`make check-antenna`,
   tests/checks/antenna.py), which `make signoff` and `make release` run
-  beside the other checks: 0 markers on r25's and r27's GDS, about 30 min
-  on one core. Its trial, a 0.13 um2 gate on 60 um2 of Metal1 whose
-  diffusion joins only through Metal2, fails it; the kit's own deck passes
-  that layout.
+  beside the other checks, about 30 min on one core. It holds every net to
+  the limits without a diode, and scales a layer's ratio by the ratio of
+  the limits without and with a diode only where a diode joins at that
+  layer or below. With its first edits, which zeroed such a ratio, it gave
+  0 markers on r25's GDS and in release run r27, and with the present
+  edits 0 markers on r27's GDS (runs/r27_release.rst). Its two trials
+  fail it: a 0.13 um2 gate on 60 um2 of Metal1 whose diffusion joins only
+  through Metal2, which the kit's own deck passes, and the same gate on
+  3,000 um2 of Metal1 with the diffusion on Metal1, which the kit's deck
+  marks as Ant.e.
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
