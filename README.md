@@ -352,6 +352,11 @@ Weaknesses found and not yet answered:
   such as a cell's source type, are neither carried over nor checked.
 - The kit's TM2.bR deck misses two wide TopMetal2 lines side by side; the
   project's own spacing check covers the rule.
+- In the hand-off Liberty models, write_timing_model's own arcs on irq,
+  spi_miso and scan_out carry the output pad's 10 to 90% transitions,
+  while each model declares 20 to 80% thresholds, so those transitions
+  read 1.33 times too slow. The clk arcs of out_clk and the soft outputs
+  are converted (run r27).
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
   the model takes 6 to 12.
 - The multipliers of a tree level do not follow the taps, although the
