@@ -131,10 +131,63 @@ proc write_forwarded_arcs {path} {
     set body_end [expr {[string first "\n    \}\n" $text [expr {$body_start - 1}]] + 1}]
     set text [string range $text 0 [expr {$body_start - 1}]]$arc[string range $text $body_end end]
   }
+
+  # Convert the other outputs' transitions, which write_timing_model copies from the pad's tables
+  # at the pad's own 10 to 90% thresholds, to the model's thresholds
+  set pad_library [lsearch -inline -glob [dict get $::corner_libs [lindex [split $::corner _] 0]] *sg13g2_io_*]
+  set channel [open $pad_library r]
+  set pad_text [read $channel]
+  close $channel
+  foreach edge {rise fall} {
+    set span [dict create]
+    foreach {library source} [list model $text pad $pad_text] {
+      if {![regexp "slew_lower_threshold_pct_$edge *: *(\[0-9.\]+)" $source -> lower]
+          || ![regexp "slew_upper_threshold_pct_$edge *: *(\[0-9.\]+)" $source -> upper]} {
+        utl::error FLW 129 "No $edge slew thresholds in the $library library."
+      }
+      dict set span $library [expr {$upper - $lower}]
+    }
+    set scale($edge) [expr {double([dict get $span model]) / [dict get $span pad]}]
+    if {$scale($edge) <= 0.0} {
+      utl::error FLW 131 "Slew thresholds give a $edge transition scale of $scale($edge)."
+    }
+  }
+  set converted 0
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    if {[dict exists $tables $name]} {
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set pads [lmap iterm [$net getITerms] {string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]}]
+    if {1 ni $pads} {
+      utl::error FLW 130 "$name is not driven by an output pad."
+    }
+    set quoted [regsub -all {[][]} $name {\\&}]
+    if {![regexp -indices -- "\n    pin\\(\"$quoted\"\\) ." $text header]} {
+      utl::error FLW 127 "No output pin $name in $path."
+    }
+    set body_start [expr {[lindex $header 1] + 1}]
+    set body_end [expr {[string first "\n    \}\n" $text $body_start] + 1}]
+    set body [string range $text $body_start [expr {$body_end - 1}]]
+    foreach edge {rise fall} {
+      set pattern "(${edge}_transition\\(\\w+\\) .\\s*(?:index_1\\(\"\[^\"\]*\"\\);\\s*)?values\\(\")(\[^\"\]*)(\")"
+      set result ""
+      while {[regexp -indices -- $pattern $body match prefix values suffix]} {
+        set scaled [lmap value [split [string range $body {*}$values] ,] {format %.5f [expr {$value * $scale($edge)}]}]
+        append result [string range $body 0 [lindex $prefix 1]] [join $scaled ,]
+        set body [string range $body [lindex $suffix 0] end]
+        incr converted
+      }
+      set body $result$body
+    }
+    set text [string range $text 0 [expr {$body_start - 1}]]$body[string range $text $body_end end]
+  }
+
   set channel [open $path w]
   puts -nonewline $channel $text
   close $channel
-  utl::info FLW 128 "Arcs from clk written for [dict size $tables] forwarded outputs."
+  utl::info FLW 128 "Arcs from clk written for [dict size $tables] forwarded outputs, $converted other transition tables converted."
 }
 
 switch $view {

@@ -38,6 +38,9 @@ def libraries(corner):
 # Board load of the forwarded outputs, from the specification's port budgets
 BOARD_LOAD_PF = 10.0
 
+# Output pads of one type differ in transition only through their input slew
+TRANSITION_SPREAD = 1.1
+
 
 def table_at(text, kind, load):
     """Interpolate one table of an output arc at a load."""
@@ -273,11 +276,16 @@ def main():
             fail(f"{path.name} clk insertion {delay:.3f} ns is not below the slower corner's {reference:.3f} ns")
         reference = delay
         bare = []
+        transitions = {}
         parts = re.split(r'\n    (pin|bus)\(', model)
         for kind, block in zip(parts[1::2], parts[2::2]):
             name = block.split('"')[1]
             if kind != "pin":
                 continue
+            for edge in ("rise", "fall"):
+                first = re.search(rf'{edge}_transition\(\w+\) \{{\s*(?:index_1\("[^"]*"\);\s*)?values\("([-0-9.]+)', block)
+                if first and 'direction : output' in block:
+                    transitions.setdefault(edge, {})[name] = float(first.group(1))
             if 'direction : output' in block and "timing()" not in block:
                 bare.append(name)
             if re.search(rf'related_pin : "{re.escape(name)}"', block):
@@ -287,6 +295,13 @@ def main():
         if bare:
             fail(f"{path.name}: outputs without arcs {', '.join(bare)}")
             continue
+
+        # Every output has the same pad, so its transitions at the smallest load must agree
+        for edge, values in transitions.items():
+            low, high = min(values, key=values.get), max(values, key=values.get)
+            if values[high] > TRANSITION_SPREAD * values[low]:
+                fail(f"{path.name}: {edge} transition at the smallest load {values[high]:.4f} ns on {high} "
+                     f"against {values[low]:.4f} ns on {low}")
 
         # Time the soft outputs against out_clk on a board that holds the model
         code, text = run_board(corner, path, board, out, options.threads)
