@@ -142,8 +142,7 @@ clock network's 9.4 mW), the small share of the streaming saving that the
 gates themselves give, the clock-pin slew of 115 ps against 150 ps where a
 small gate's registers lie far apart, the current density bound of 99.3%
 on VSS Metal2 while streaming, the MAC gates' three clocks into DP_RESET,
-the pad transitions of write_timing_model's own output arcs in the
-hand-off models, and the others that release 1.1 listed.
+and the others that release 1.1 listed.
 
 Release 1.1
 -----------

@@ -175,12 +175,19 @@ after the release run, on the same databases.
   decks hold no antenna rule. The records of r23 and r25 say the same and
   are wrong on that point.
 
-One point stays open: write_timing_model's own arcs on irq, spi_miso and
-scan_out carry the output pad's 10 to 90% transitions in a model that
-declares 20 to 80% thresholds, while the clk arcs are converted.
+- write_timing_model's own arcs on irq, spi_miso and scan_out carry the
+  output pad's 10 to 90% transitions in a model that declares 20 to 80%
+  thresholds (irq 0.771 ns at 1 pF at the slow corner, out_clk 0.578 ns
+  through the same pad). flow/handoff.tcl now scales them by the ratio of
+  the two threshold spans, read from the model and the pad's Liberty, and
+  handoff-check fails where the outputs' transitions at the smallest load
+  differ by more than a tenth. On the models written before this fix it
+  fails six times, for example::
 
-After the fixes, ``make handoff`` and ``make handoff-check`` in the clone
-gave::
+      handoff-check: FAIL gaura_wpmr_slow_1p08V_125C.lib: rise transition at the smallest load 0.7706 ns on irq against 0.5780 ns on out_clk
+
+After the fixes, ``make handoff`` and ``make handoff-check`` in the clone,
+at commit 5691c68, gave::
 
     gaura_wpmr_slow_1p08V_125C.lib: soft outputs on the board at 10 pF, setup 0.0712 ns, hold 5.6423 ns
     gaura_wpmr_typ_1p20V_25C.lib: soft outputs on the board at 10 pF, setup 0.5186 ns, hold 5.7838 ns

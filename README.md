@@ -132,7 +132,7 @@ built, never committed.
 
 In release run r27's clone, on r25's layout rebuilt byte for byte, `make
 handoff` built every view and `make handoff-check` passed at commit
-fe2ce41, after the release run, as they did on r12's, r15's, r19's, r23's
+5691c68, after the release run, as they did on r12's, r15's, r19's, r23's
 and r25's layouts. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
@@ -268,8 +268,9 @@ Closed:
   it.
 - Hand-off views and their integrator reading (`make handoff`,
   `make handoff-check`) of r27, whose Liberty models give out_clk and the
-  soft outputs arcs from clk; the clock report and the latency report of
-  r25, whose layout r27 rebuilt byte for byte.
+  soft outputs nominal arcs from clk and every output's transitions at the
+  models' own 20 to 80% thresholds; the clock report and the latency
+  report of r25, whose layout r27 rebuilt byte for byte.
 
 Open (signoff/pending):
 - The mutant bar over all modules, 25 of 30 caught (83.3%) against 85%. The
@@ -352,11 +353,6 @@ Weaknesses found and not yet answered:
   such as a cell's source type, are neither carried over nor checked.
 - The kit's TM2.bR deck misses two wide TopMetal2 lines side by side; the
   project's own spacing check covers the rule.
-- In the hand-off Liberty models, write_timing_model's own arcs on irq,
-  spi_miso and scan_out carry the output pad's 10 to 90% transitions,
-  while each model declares 20 to 80% thresholds, so those transitions
-  read 1.33 times too slow. The clk arcs of out_clk and the soft outputs
-  are converted (run r27).
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
   the model takes 6 to 12.
 - The multipliers of a tree level do not follow the taps, although the
