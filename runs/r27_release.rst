@@ -54,8 +54,9 @@ east and (W - H) / 2 south of its place, with W = 702.83 um and H = 136.97
 um. Movable instances take their center from the instance itself and are
 not affected. The installed build's own source is not on the machine, so
 this is the public code, not the binary's. No workaround in the placer was
-tried in this run; run r28 tried one at placement. The stages still move the tie cells, drivers and capture flops of
-OUTBUF to its pins afterwards.
+tried in this run, and run r28 tried one at placement. The stages still
+move the tie cells, drivers and capture flops of OUTBUF to its pins
+afterwards.
 
 Build and result
 ----------------
