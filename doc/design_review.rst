@@ -134,8 +134,13 @@ names the test or run that shows it holds.
    * - m6
      - With an odd TAPS, TAPS/2 multipliers per level are not an integer.
      - minor
-     - Levels 1 to 4 have ``ceil(TAPS/2)`` multipliers. The RTL is built at
-       TAPS = 8 only.
+     - Planned as ``ceil(TAPS/2)`` multipliers for each of levels 1 to 4.
+       As built, every multiply-accumulate unit has four multipliers and
+       takes one tap step a clock, which equals the plan at TAPS = 7 and 8
+       and leaves one multiplier idle at TAPS = 6. The RTL elaborates for
+       TAPS = 6 to 8, and only TAPS = 8 is synthesized. TAPS = 9 to 12 is
+       open, because it needs two tap steps a clock and two delay-line reads
+       a clock at levels 3 to 5, as the opening of the specification derives.
      - The model's filter checks at every TAPS from 6 to 12
        (``tests/model/test_model.py``).
    * - S1

@@ -18,8 +18,13 @@ The RTL holds full throughput for TAPS = 6, 7 and 8 only. Each tree level
 spends TAPS clocks on a word. Level 1 gets a word every 8 clocks, level 2 a
 word for each of its two branches every 16 clocks, and levels 3 to 5 get 16
 words in each 128-clock frame, so no level has time for more than 8 taps.
-Memory does not bind, because L5 holds 16 x TAPS words and L3 and L4 hold
-TAPS - 1 words a branch, all within 256 words up to TAPS = 16. TAPS is set
+The memory size does not bind, because L5 holds 16 x TAPS words and L3 and
+L4 hold TAPS - 1 words a branch, all within 256 words up to TAPS = 16. The
+read rate binds at the same point as the schedule. Levels 3 to 5 read their
+macro on port A only, one word a clock, and write on port B, and L5 reads
+all TAPS words of a section for every word, so its port A is busy in every
+clock at TAPS = 8. More taps would need two tap steps a clock in each
+multiply-accumulate unit and reads on port B as well. TAPS is set
 only in the generated coefficient package (``model/gen_coef.py --taps``),
 and ``filter_tree`` stops elaboration with an error for any value outside 6
 to 8. The tree's unit testbench, run once by hand with a package and model

@@ -188,8 +188,13 @@ every 16 clocks, and levels 3 to 5 get 16 words in every 128-clock frame, so
 no level has more than 8 clocks for a word. The multipliers cannot take up
 more taps, because every multiply-accumulate unit (tree_mac) contains four
 of them whatever TAPS is, with one unit in each of levels 1 to 4 and two in
-level 5. The lower limit of 6 comes from the coefficient generator, which
-makes no table for fewer taps.
+level 5. The delay-line macros set the same limit at levels 3 to 5. Each
+level reads its macro on port A only, one word a clock, and writes on port
+B: levels 3 and 4 read TAPS - 1 words for every word and level 5 reads TAPS,
+so level 5's port A is full at 8 taps. More taps would need a second tap
+step a clock in every tree_mac (eight multipliers) and reads on port B of
+each delay-line macro as well. The lower limit of 6 comes from the
+coefficient generator, which makes no table for fewer taps.
 
 ## What is closed and what is open
 
@@ -286,8 +291,10 @@ Open (signoff/pending):
   an extra bench does not count at a release, so no test of the project's
   can catch them there. Run r20 repeated the check with the installed
   command (1.6d), the release runs r23, r25 and r27 ran it again, and so
-  did runs of the mutant check alone on commits 126e79c and 6821096: the
-  same draw and the same survivors each time. The command's guide
+  did runs of the mutant check alone on commits 126e79c, 6821096 and
+  d12fd27 (the last in 3 min 55 s, with the command unchanged since r20):
+  the same draw, the same survivors and the same three mutants proved
+  equivalent each time. The command's guide
   gives the proof about a minute, while the command line of each
   survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
   proof log is empty. Two trials that also held the gates' SCE pin, and
@@ -354,7 +361,9 @@ Weaknesses found and not yet answered:
 - The kit's TM2.bR deck misses two wide TopMetal2 lines side by side; the
   project's own spacing check covers the rule.
 - The RTL builds TAPS 6 to 8 only, while the requirement accepts 6 to 12;
-  the model takes 6 to 12.
+  the model takes 6 to 12. Above 8, the tree's schedule needs two tap steps
+  a clock, with eight multipliers in each tree_mac, and two reads a clock
+  from each delay-line macro of levels 3 to 5 (see RTL freeze).
 - The multipliers of a tree level do not follow the taps, although the
   requirements ask for it under Size. At TAPS 6 and 7 every tree_mac keeps
   its four multipliers, which then stand idle for a quarter or an eighth of
