@@ -175,7 +175,6 @@ def main():
         if net not in metals:
             fail(f"net {net} has no supply shapes in {options.odb}")
         worst = {}
-        largest = defaultdict(float)
         via_current = defaultdict(float)
         unplaced = []
         rows = 0
@@ -206,13 +205,10 @@ def main():
                     via_current[via] += milliamps
                     continue
 
-                # Skip a wire segment whose current no shape on its layer could carry over the limit
+                # Find the shape under each wire segment
                 limit = limits.get(layer0)
                 if limit is None:
                     fail(f"no DCCURRENTDENSITY for {layer0}")
-                if milliamps <= limit * narrowest[(net, layer0)]:
-                    largest[layer0] = max(largest[layer0], milliamps)
-                    continue
                 boxes = metals[net].containing(layer0, (x0, y0), (x1, y1))
                 if not boxes:
                     # Take a segment across two touching shapes at the narrower one
@@ -246,14 +242,6 @@ def main():
 
         print(f"current: {net}: {rows} segments, {len(via_current)} vias from {path.relative_to(ROOT)}")
         for layer in limits:
-            if layer not in worst and layer in largest:
-                bound = largest[layer] / narrowest[(net, layer)]
-                line = (f"{net} {layer}: at most {bound:.3f} mA/um of {limits[layer]:g} "
-                        f"({100 * bound / limits[layer]:.1f}%), taking its largest current, {largest[layer]:.3f} mA, "
-                        f"on its narrowest shape, {narrowest[(net, layer)]:g} um, within")
-                print(f"current:   {line}")
-                report.write(line + "\n")
-                continue
             if layer not in worst:
                 continue
             ratio, density, milliamps, size, place = worst[layer]
