@@ -236,10 +236,10 @@ VDD         0.14% (1.67 mV)   0.36% (4.35 mV)   3%, the specification's
 VSS         0.10% (1.16 mV)   0.35% (4.18 mV)   3%, the specification's
 ==========  ================  ================  ============================
 
-The highest current density in the grid is 77.4% of the technology limit
-at the workload (r25, VSS on Metal4) and 99.3% while streaming (r25, VSS on
-Metal2). Both are the project's check's bound, the layer's largest current
-on its narrowest shape.
+The highest current density in the grid is 9.2% of the technology limit
+at the workload (VSS on Metal1) and 32.3% while streaming (VSS on Metal5),
+on r25's layout with each wire segment's current taken on its own shape
+(run r29).
 
 Test modes
 ----------

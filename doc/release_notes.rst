@@ -61,6 +61,11 @@ Changes since release 1.1
   integration notes give, and ``make check-trials`` shows the scan shift
   simulation failing with the test enable of mutant survivor 17's gate
   held low.
+- From run r29: the current density check takes every wire segment's
+  current on its own shape, where it gave a layer's largest current on its
+  narrowest shape as a bound. On r25's layout the worst is 9.2% of the
+  limit at the workload and 32.3% while streaming, where the bounds read
+  77.4% and 99.3%.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)
@@ -140,8 +145,7 @@ divider's clock (0.17 ns on sign-off's port skew in r25), the divider left
 out of the core skew, the larger clock tree above the gates (6.9 mW of the
 clock network's 9.4 mW), the small share of the streaming saving that the
 gates themselves give, the clock-pin slew of 115 ps against 150 ps where a
-small gate's registers lie far apart, the current density bound of 99.3%
-on VSS Metal2 while streaming, the MAC gates' three clocks into DP_RESET,
+small gate's registers lie far apart, the MAC gates' three clocks into DP_RESET,
 and the others that release 1.1 listed.
 
 Release 1.1

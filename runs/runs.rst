@@ -38,6 +38,7 @@ r25  dd58b77  release, FAIL        +0.250  0       +0.032   0         0         
 r26  dd58b77  GDS, other clone     +0.250  0       +0.032   0         not run       1.04 mm2   r26_second_clone.rst
 r27  bfaf666  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r27_release.rst
 r28  33f7b64  placement trial      -0.17   -0.29   not run  n/a       n/a           n/a        r28_outbuf_pin_trial.rst
+r29  24f472e  current density      n/a     n/a     n/a      n/a       n/a           1.04 mm2   r29_current_density.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -84,7 +85,9 @@ to the hand-off models; it rebuilt r25's databases byte for byte and ended
 the same way, with every figure equal to r25's. r28 is a trial of the
 placement stage on r27's grid database with stand-in ports for OUTBUF's
 pins during global placement; its row gives the stage's own slack at
-placement, and the flow kept its stage as it was.
+placement, and the flow kept its stage as it was. r29 takes the supply
+currents of r27 and of r25's streaming run on each segment's own shape,
+with the current density check of commit 24f472e.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -67,7 +67,7 @@ saving of 15% there.
 | Hold buffers | under 8% of cell area | 0.94% (595 cells) | r25 |
 | Static IR drop | 3% per rail | 0.14% VDD, 0.10% VSS; 0.36% and 0.35% while streaming | r25 |
 | Power | none given; goal 85 mW, aim 50 mW | 37.8 mW, estimate (workload, typical corner, activity without cell delays); 147.0 mW while streaming | r25 |
-| Current density | technology LEF limits | worst 77.4% of the limit (VSS on Metal4, a bound), 99.3% while streaming (VSS on Metal2, a bound); TopMetal2 spacing 0 errors | r25 |
+| Current density | technology LEF limits | worst 9.2% of the limit (VSS on Metal1), 32.3% while streaming (VSS on Metal5); TopMetal2 spacing 0 errors | r27, r25's streaming run (check of r29) |
 | DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (by hand in r25, `make check-antenna` in r27) | r25, r27 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r25 |
 
@@ -219,8 +219,8 @@ Closed:
 - Power at the workload 37.8 mW in r25, against 94.3 mW in release 1.1, the
   goal of 85 mW and the aim of 50 mW from run r17.
 - Power, IR drop and current density while streaming (`make
-  streaming-power`): 147.0 mW, 0.36% and 99.3% of the limit (a bound) on
-  r25's layout, against 172.3 mW for release 1.1 (run r20), a saving of
+  streaming-power`): 147.0 mW, 0.36% and, with the current density check of
+  run r29, 32.3% of the limit on r25's layout, against 172.3 mW for release 1.1 (run r20), a saving of
   25.3 mW where run r17 expected about 24 mW.
 - Clock leaves sized to their loads (run r22): buf_4 leaves below the gates
   and in the ungated tree's clusters, and a buf_8 after each gate, where
@@ -269,6 +269,13 @@ Closed:
   through Metal2, which the kit's own deck passes, and the same gate on
   3,000 um2 of Metal1 with the diffusion on Metal1, which the kit's deck
   marks as Ant.e.
+- Current density on the shape of every wire segment (run r29). The check
+  gave a layer's largest current over its narrowest shape where that bound
+  was within the limit, 77.4% at the workload and 99.3% while streaming on
+  r25's layout. It now places each segment on its shape: the worst is 9.2%
+  of the limit at the workload (VSS, Metal1, r27's currents) and 32.3%
+  while streaming (VSS, Metal5, a 0.62 um strap end at the core's south-east
+  corner, r25's streaming currents).
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
@@ -345,10 +352,6 @@ Weaknesses found and not yet answered:
   whose 21 registers lie up to 434 um apart; the clock stage splits a gate
   by place only above 32 registers. A larger leaf where a gate's registers
   lie far apart was not tried.
-- While the chip streams, the current density check's bound on VSS Metal2
-  is 99.3% of the limit in r25 and r23 (96.5% in r19): the largest current of the
-  layer, 0.576 mA, taken on its narrowest shape, 0.29 um. The bound is
-  within the limit; the true density of that shape was not found.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
