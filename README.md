@@ -319,7 +319,12 @@ Open (signoff/pending):
 - The starting utilization, 50.8% of the frozen core against 52% within a
   point (the floorplan check's own key). The clock gates removed 4,725
   cells of hold multiplexers, and the outline stays as frozen at release
-  1.0, as release 1.2 keeps it.
+  1.0, as release 1.2 keeps it. The core's width is the least that the
+  south macro row, OUTBUF and the formatter band take (2,525 um), so only
+  its height can give: two cell rows less (7.56 um) would give 51.1% and
+  seven rows less (26.46 um) 52.0%, with cell and macro areas of 767,520
+  and 701,993 um2 (floorplan log of r25). Either is a new layout and a new
+  release run, which were not made.
 
 Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
