@@ -109,8 +109,10 @@ power analysis before the change, runs/r18_gated_clock_tree.rst and
 runs/r22_leaf_buffers.rst the trials of the clock stage, and
 doc/release_notes.rst what release 1.2 contains and what was and was not
 checked. runs/r27_release.rst gives the release run of commit bfaf666,
-whose layout is r25's. Later commits change only documents and records,
-none of which is an input of a flow stage.
+whose layout is r25's. Later commits change the hand-off views and their
+check (run in r27's clone at 5691c68), the antenna check's edits (run on
+r27's GDS), the current density check (run r29), the pending reasons,
+documents and records. None of them is an input of a flow stage.
 
 ## Hand-off
 
