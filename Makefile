@@ -121,13 +121,17 @@ ci:
 # RELEASE=1 applies the release bars, under which an open item fails, and RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-# The antenna check reads only the GDS and runs on one core for about half an hour, so it runs beside the rest.
+# The antenna check reads only the GDS and runs on one core for about half an hour, and the survivor proofs read
+# only the RTL and take about ten minutes on four, so both run beside the rest.
 signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
 	@failed=""; mkdir -p $(CHECK_OUT); \
 	$(MAKE) --no-print-directory check-antenna > $(CHECK_OUT)/check-antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory check-survivors > $(CHECK_OUT)/check-survivors.log 2>&1 & survivors=$$!; \
 	for step in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
 	for step in $(POST_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	wait $$survivors || failed="$$failed check-survivors"; \
+	cat $(CHECK_OUT)/check-survivors.log; \
 	wait $$antenna || failed="$$failed check-antenna"; \
 	cat $(CHECK_OUT)/check-antenna.log; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \

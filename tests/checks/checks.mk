@@ -10,7 +10,7 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_OUT := build/checks
 
-.PHONY: check-scan check-xprop check-clocks check-layout check-antenna check-trials clock-report
+.PHONY: check-scan check-xprop check-clocks check-layout check-antenna check-survivors check-trials clock-report
 
 # Flush every scan chain of the layout's netlist
 check-scan:
@@ -41,6 +41,10 @@ check-layout:
 # Antenna ratios in the GDS with the kit's deck edited to count a diode only where it joins
 check-antenna:
 	python3 tests/checks/antenna.py --gds $(CHECK_GDS) --threads $(THREADS) --out $(CHECK_OUT)/antenna
+
+# Prove the clock gate survivors of the mutant draw equivalent while scan_en is low, with two trials that must fail
+check-survivors:
+	python3 tests/mutants/survivors.py --jobs 4 --out $(CHECK_OUT)/survivors
 
 # Show that each check fails on a bad input
 check-trials:
