@@ -278,6 +278,9 @@ Closed:
   of the limit at the workload (VSS, Metal1, r27's currents) and 32.3%
   while streaming (VSS, Metal5, a 0.62 um strap end at the core's south-east
   corner, r25's streaming currents).
+- Own proof that mutant survivors 4, 15 and 32 change no output of their
+  tree levels while scan_en is low (`make check-survivors`, run by `make
+  signoff` and `make release` beside the other checks; see Open).
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
@@ -292,10 +295,11 @@ Open (signoff/pending):
   scan_en is low, and the command's proof (20 CPU seconds a mutant, abc's
   scorr and dprove on the whole chip) and its scan analysis leave them
   undecided, so none is replaced, while the bar allows four. Three of them
-  are in the new gates' enables. The own checks that stand in are named
-  below; no proof of them was run. Release 1.1 drew four such survivors
-  and passed. A trial of the mutant check with the configuration's patience
-  raised from 3 to 10 gave the same five survivors: the proof's limit of
+  are in the new gates' enables, and an own proof (`make check-survivors`)
+  shows that those three change no output while scan_en is low. The own
+  checks that stand in for the other two are simulations, named below.
+  Release 1.1 drew four such survivors and passed. A trial of the mutant
+  check with the configuration's patience raised from 3 to 10 gave the same five survivors: the proof's limit of
   20 CPU seconds a mutant stayed as it was. The chip bench is locked, and
   an extra bench does not count at a release, so no test of the project's
   can catch them there. Run r20 repeated the check with the installed
@@ -312,11 +316,32 @@ Open (signoff/pending):
 
   | Mutant | Change | Why no run catches it, and what stands in |
   |---|---|---|
-  | 4 | level 5's pending register of branch 5 also loads on the odd sample | the push on the odd sample reads the register as it was before that edge, the even sample, and the next even sample of the branch reloads it before its next push; the gate tests' pending check compares every push with its branch's even sample and passes with this mutant forced in |
-  | 15 | level 4's pending register of branch 0 also loads on the odd sample | the same, at level 4; the same check with this mutant forced in |
-  | 32 | level 5's pending register of branch 7 loads on every even sample | level 4 sends branches 0 to 7 even, then 0 to 7 odd, so the last even load is branch 7's own, before its push; the same check with this mutant forced in |
+  | 4 | level 5's pending register of branch 5 also loads on the odd sample | the push on the odd sample reads the register as it was before that edge, the even sample, and the next even sample of the branch reloads it before its next push; proved equivalent with scan_en low (below) |
+  | 15 | level 4's pending register of branch 0 also loads on the odd sample | the same, at level 4; proved equivalent with scan_en low |
+  | 32 | level 5's pending register of branch 7 loads on every even sample | level 4 sends branches 0 to 7 even, then 0 to 7 odd, so the last even load is branch 7's own, before its push; proved equivalent with scan_en low |
   | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist, and with that gate's SCE pin tied low on r25's netlist (trial scan-gate of `make check-trials`) it fails with 1,158 wrong bits in chain 0, the first at a register behind the gate |
-  | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, which changes at most once every four clocks, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15) |
+  | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, which changes at most once every four clocks, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15); no proof, because it changes OUTBUF's addresses and the proof cuts the SRAMs out |
+
+  `make check-survivors` (tests/mutants/survivors.py) proves mutants 4, 15
+  and 32 equivalent to the RTL with SBY (ABC's scorr, then pdr). Each proof
+  takes the mutated tree level together with the level that orders its
+  input (levels 4 and 5 for mutants 4 and 32, levels 3 and 4 for mutant
+  15), so no input order is assumed. Both copies start with every register
+  equal and arbitrary, with no reset, and every input is free except
+  scan_en, which is held low. The SRAM wrappers and the multipliers are cut
+  out: their input pins are compared in every cycle, with the scope's
+  outputs, and both copies read the same values from their outputs. The
+  clock gates are modelled as a latch and an AND, and rst_n acts at clock
+  edges. Two trials in the same scopes widen a gate's enable to a wrong
+  branch, and the check fails unless each gives a counterexample (in steps
+  16 and 5). In this checkout the check took 8 min 38 s at 4 jobs, mutant
+  4 alone 518 s against a limit of 1,800 s a proof. With scan_en left free
+  the three proofs fail within 19 cycles, because at RTL scan_en only opens
+  every gate, and a pulse then copies the pending register of the branch
+  that in_index names into every job queue slot. In the netlist scan_en
+  shifts the chains instead, where mutant 17's stand-in applies. The proofs
+  say nothing of the SRAM macros, the multipliers or the levels outside
+  each scope, which these mutations leave unchanged.
 
 - The starting utilization, 50.8% of the frozen core against 52% within a
   point (the floorplan check's own key). The clock gates removed 4,725
@@ -411,8 +436,8 @@ flow through placement, `signoff --early` on the placed database and the
 floorplan check.
 
 `make signoff` rebuilds everything from synthesis to the GDS, runs the scan,
-four-state and antenna checks, the whole sign-off run, and then the clock and
-layout checks on its parasitics and currents. `make release` does the same with
+four-state and antenna checks and the survivor proofs, the whole sign-off
+run, and then the clock and layout checks on its parasitics and currents. `make release` does the same with
 sign-off's release bars, under which any open item fails, and
 `make signoff RECORD=1` writes the run's figures to runs/signoff.csv.
 `make streaming-power`, after `make signoff`, gives the power, IR drop and
