@@ -13,10 +13,11 @@ against 26, with the other 29 checks and every own check passing. Its
 earlier release runs, r19 (commit d7d3bfe, before the leaf change) and r23
 (commit 68b75c0, before the tie cells were moved), ended the same way.
 Release 1.1 at commit f2cd68c remains the signed-off release. Release 1.2's
-latest release run, r27 (commit bfaf666, built from an empty folder at
-6821096),
-rebuilt r25's layout byte for byte and ended the same way, with the
-antenna check and the new hand-off models below.
+later release runs, r27 (commit bfaf666, built from an empty folder at
+6821096) and r30 (commit 8acfe2d, built from an empty folder at 34c77d2),
+rebuilt r25's layout byte for byte and ended the same way, r27 with the
+antenna check and the new hand-off models below, and r30 with the own
+proof of three mutant survivors.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -66,6 +67,12 @@ Changes since release 1.1
   narrowest shape as a bound. On r25's layout the worst is 9.2% of the
   limit at the workload and 32.3% while streaming, where the bounds read
   77.4% and 99.3%.
+- From run r30: ``make check-survivors`` (tests/mutants/survivors.py),
+  which ``make signoff`` and ``make release`` run beside the other checks,
+  proves mutant survivors 4, 15 and 32 equivalent to the RTL while scan_en
+  is low, each with the tree level that orders its input and with the SRAM
+  wrappers and multipliers cut out, their inputs compared. Two trials that
+  widen a gate's enable to a wrong branch must give counterexamples.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)
@@ -115,6 +122,10 @@ empty build folder (runs/r25_release.rst).
   check again, with the same result, ``make check-antenna`` (no marker),
   ``make handoff`` and ``make handoff-check`` with the new Liberty arcs,
   and ``make check-trials``.
+- In release run r30 (runs/r30_release.rst), on the same layout rebuilt
+  byte for byte again: the sign-off command under its release bars and
+  every own check, the survivor proofs among them, with the same result,
+  then ``make handoff``, ``make handoff-check`` and ``make check-trials``.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
 
@@ -128,14 +139,15 @@ What was not checked
   part (200 to 238 us). No other traffic was measured.
 - A second fresh clone was built to the GDS (run r26) and gave r25's
   databases byte for byte, but ran no sign-off of its own.
-- The five surviving mutants were not proved equivalent. The own checks
-  that stand in are simulations.
+- The surviving mutants 14 and 17 were not proved equivalent, and the
+  proof of 4, 15 and 32 holds only while scan_en is low, at RTL, within
+  two tree levels. The stand-in for 17 is a simulation, and 14 has none.
 - Global placement aims the nets into OUTBUF, the upright macro, 282.9 um
   off their pins. The cause was read in the placer's public source, not in
   the installed build's. A workaround was tried at placement only (run
   r28) and not taken into the flow (README).
 - Streaming power, the clock report and the latency report were not made
-  again in r27, whose layout is r25's.
+  again in r27 or r30, whose layout is r25's.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -13,29 +13,30 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r25, which release run r27 of
-release 1.2 rebuilt byte for byte: SRAM rows along the north and south core edges with their pins facing
-the logic, OUTBUF upright at the east end, the ADC pads on the west and the
+The picture is the finished layout of run r25, which release runs r27 and
+r30 of release 1.2 rebuilt byte for byte: SRAM rows along the north and
+south core edges with their pins facing the logic, OUTBUF upright at the east end, the ADC pads on the west and the
 soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. Its latest release run, r27, is a fresh
-clone of commit 6821096 beside a copy of the locked limits, with build/ a
+Release 1.2 is not signed off. Its latest release run, r30, is a fresh
+clone of commit 34c77d2 beside a copy of the locked limits, with build/ a
 link to an empty cache folder. It built every stage with `make final
 THREADS=8`, and `make release THREADS=8` judged that layout after the clone
-had pulled commit bfaf666, which changes no input of a stage. Every
-database and the DEF of r27 equal those of the previous release run, r25
-(commit 54cf85a, judged at dd58b77), byte for byte, and both runs ended in
+had pulled commit 8acfe2d, which changes no input of a stage. Every
+database and the DEF of r30 equal those of the release runs r27 and r25
+(commit 54cf85a, judged at dd58b77) byte for byte, and all three ended in
 SIGNOFF FAIL on one item, the mutant bar over all modules: 25 of 30 caught
 (83.3%) against 85%. The five survivors change no output while scan_en is
-low, and the command's proof leaves them undecided on this design (see
-Open). The other 29 checks passed, with the record of runs/signoff.csv,
-which r25 renewed from the same layout, and every own check passed:
-floorplan (with the starting utilization listed as a miss), scan shift,
-four-state, clocks with the SRAM table, TopMetal2 spacing, current density
-and, from r27, the stricter antenna check (0 markers). The figures below
-are r25's, and r27 gave the same. Release 1.1 at commit f2cd68c (run r15)
+low, which an own proof shows for three of them, and the command's proof
+leaves them undecided on this design (see Open). The other 29 checks
+passed, with the record of runs/signoff.csv, which r25 renewed from the
+same layout, and every own check passed: floorplan (with the starting
+utilization listed as a miss), scan shift, four-state, clocks with the SRAM
+table, TopMetal2 spacing, current density, the stricter antenna check (0
+markers) and, from r30, the survivor proofs. The figures below are r25's,
+and r27 and r30 gave the same. Release 1.1 at commit f2cd68c (run r15)
 remains the signed-off release. The earlier release runs of release 1.2,
 r19 (commit d7d3bfe) and r23 (commit 68b75c0), ended the same way. r25
 differs from r23 only in the SRAMs' tie cells, which now stand next to
@@ -108,11 +109,9 @@ runs/r19_release.rst give the details, runs/r17_power_analysis.rst the
 power analysis before the change, runs/r18_gated_clock_tree.rst and
 runs/r22_leaf_buffers.rst the trials of the clock stage, and
 doc/release_notes.rst what release 1.2 contains and what was and was not
-checked. runs/r27_release.rst gives the release run of commit bfaf666,
-whose layout is r25's. Later commits change the hand-off views and their
-check (run in r27's clone at 5691c68), the antenna check's edits (run on
-r27's GDS), the current density check (run r29), the pending reasons,
-documents and records. None of them is an input of a flow stage.
+checked. runs/r27_release.rst and runs/r30_release.rst give the release
+runs of commits bfaf666 and 8acfe2d, whose layout is r25's. Later commits
+change only documents, records and the pending reasons.
 
 ## Hand-off
 
@@ -132,10 +131,11 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-In release run r27's clone, on r25's layout rebuilt byte for byte, `make
+In release run r30's clone, on r25's layout rebuilt byte for byte, `make
 handoff` built every view and `make handoff-check` passed at commit
-5691c68, after the release run, as they did on r12's, r15's, r19's, r23's
-and r25's layouts. OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
+8acfe2d, after the release run, with the figures that r27's clone gave at
+5691c68, as they did on r12's, r15's, r19's, r23's and r25's layouts.
+OpenSTA on the physical netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
@@ -266,7 +266,7 @@ Closed:
   the limits without and with a diode only where a diode joins at that
   layer or below. With its first edits, which zeroed such a ratio, it gave
   0 markers on r25's GDS and in release run r27, and with the present
-  edits 0 markers on r27's GDS (runs/r27_release.rst). Its two trials
+  edits 0 markers on r27's GDS and in release run r30. Its two trials
   fail it: a 0.13 um2 gate on 60 um2 of Metal1 whose diffusion joins only
   through Metal2, which the kit's own deck passes, and the same gate on
   3,000 um2 of Metal1 with the diffusion on Metal1, which the kit's deck
@@ -284,35 +284,34 @@ Closed:
 - The outline is frozen and the floorplan check holds the placed design to
   it.
 - Hand-off views and their integrator reading (`make handoff`,
-  `make handoff-check`) of r27, whose Liberty models give out_clk and the
+  `make handoff-check`) of r30, whose Liberty models give out_clk and the
   soft outputs nominal arcs from clk and every output's transitions at the
   models' own 20 to 80% thresholds; the clock report and the latency
-  report of r25, whose layout r27 rebuilt byte for byte.
+  report of r25, whose layout r27 and r30 rebuilt byte for byte.
 
 Open (signoff/pending):
 - The mutant bar over all modules, 25 of 30 caught (83.3%) against 85%. The
-  row starts with `tool:`. The five survivors change no output while
-  scan_en is low, and the command's proof (20 CPU seconds a mutant, abc's
-  scorr and dprove on the whole chip) and its scan analysis leave them
-  undecided, so none is replaced, while the bar allows four. Three of them
-  are in the new gates' enables, and an own proof (`make check-survivors`)
-  shows that those three change no output while scan_en is low. The own
-  checks that stand in for the other two are simulations, named below.
-  Release 1.1 drew four such survivors and passed. A trial of the mutant
-  check with the configuration's patience raised from 3 to 10 gave the same five survivors: the proof's limit of
-  20 CPU seconds a mutant stayed as it was. The chip bench is locked, and
-  an extra bench does not count at a release, so no test of the project's
-  can catch them there. Run r20 repeated the check with the installed
-  command (1.6d), the release runs r23, r25 and r27 ran it again, and so
-  did runs of the mutant check alone on commits 126e79c, 6821096 and
-  d12fd27 (the last in 3 min 55 s, with the command unchanged since r20):
-  the same draw, the same survivors and the same three mutants proved
-  equivalent each time. The command's guide
-  gives the proof about a minute, while the command line of each
-  survivor's proof holds it to 20 CPU seconds (prlimit --cpu=20), and each
-  proof log is empty. Two trials that also held the gates' SCE pin, and
-  then the scan_en pad's output, at 0 under [[inserted]] left survivor 17
-  standing, so neither entry was kept.
+  row starts with `tool:`. The five survivors change no output while scan_en
+  is low, and the command's proof (20 CPU seconds a mutant, abc's scorr and
+  dprove on the whole chip) and its scan analysis leave them undecided, so
+  none is replaced, while the bar allows four. Three of them are in the new
+  gates' enables, and an own proof (`make check-survivors`) shows that those
+  three change no output while scan_en is low. For mutant 17 the scan shift
+  simulation stands in, and for mutant 14 only the reasoning below. Release 1.1 drew four such
+  survivors and passed. A trial of the mutant check with the configuration's
+  patience raised from 3 to 10 gave the same five survivors: the proof's
+  limit of 20 CPU seconds a mutant stayed as it was. The chip bench is
+  locked, and an extra bench does not count at a release, so no test of the
+  project's can catch them there. Run r20 repeated the check with the
+  installed command (1.6d), the release runs r23, r25, r27 and r30 ran it
+  again, and so did runs of the mutant check alone on commits 126e79c,
+  6821096 and d12fd27 (the last in 3 min 55 s, with the command unchanged
+  since r20): the same draw, the same survivors and the same three mutants
+  proved equivalent each time. The command's guide gives the proof about a
+  minute, while the command line of each survivor's proof holds it to 20 CPU
+  seconds (prlimit --cpu=20), and each proof log is empty. Two trials that
+  also held the gates' SCE pin, and then the scan_en pad's output, at 0
+  under [[inserted]] left survivor 17 standing, so neither entry was kept.
 
   | Mutant | Change | Why no run catches it, and what stands in |
   |---|---|---|
@@ -334,8 +333,9 @@ Open (signoff/pending):
   clock gates are modelled as a latch and an AND, and rst_n acts at clock
   edges. Two trials in the same scopes widen a gate's enable to a wrong
   branch, and the check fails unless each gives a counterexample (in steps
-  16 and 5). In this checkout the check took 8 min 38 s at 4 jobs, mutant
-  4 alone 518 s against a limit of 1,800 s a proof. With scan_en left free
+  16 and 5). The check took 8 min 38 s at 4 jobs in the working checkout,
+  mutant 4 taking 518 s of it, and mutant 4 took 369 s in release run r30,
+  against a limit of 1,800 s a proof. With scan_en left free
   the three proofs fail within 19 cycles, because at RTL scan_en only opens
   every gate, and a pulse then copies the pending register of the branch
   that in_index names into every job queue slot. In the netlist scan_en
