@@ -85,9 +85,9 @@ runs/signoff.csv passing unchanged::
 Every own check passed: floorplan (38 passed, the starting utilization of
 50.8% as its listed miss), scan shift, four-state, clocks with the SRAM
 table, TopMetal2 spacing and current density, and the antenna check, which
-ran beside the rest::
+ran beside the rest (its path given here from the clone's root)::
 
-    antenna: antenna_strict.drc on /work/rel27/main/build/gaura_wpmr/6_final.gds (gaura_wpmr), 8 threads
+    antenna: antenna_strict.drc on build/gaura_wpmr/6_final.gds (gaura_wpmr), 8 threads
     antenna: deck finished in 1769 s
     antenna: 31 rule categories, 0 markers
     PASS check-antenna
