@@ -122,7 +122,7 @@ ci:
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 # The antenna check reads only the GDS and runs on one core for about half an hour, and the survivor proofs read
-# only the RTL and take about ten minutes on four, so both run beside the rest.
+# only the RTL and take about ten minutes on four cores, so both run beside the rest.
 signoff: $(NETLIST) $(FINAL_ODB) $(FINAL_GDS)
 	@failed=""; mkdir -p $(CHECK_OUT); \
 	$(MAKE) --no-print-directory check-antenna > $(CHECK_OUT)/check-antenna.log 2>&1 & antenna=$$!; \

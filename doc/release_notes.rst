@@ -73,6 +73,10 @@ Changes since release 1.1
   is low, each with the tree level that orders its input and with the SRAM
   wrappers and multipliers cut out, their inputs compared. Two trials that
   widen a gate's enable to a wrong branch must give counterexamples.
+- After run r30, the same check also proves survivor 14 equivalent, with
+  the slicer and the formatter in scope and OUTBUF replaced by a model that
+  knows only its last write, and a trial that reads OUTBUF at a wrong
+  address must fail. This part ran in the working checkout only.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)
@@ -139,9 +143,10 @@ What was not checked
   part (200 to 238 us). No other traffic was measured.
 - A second fresh clone was built to the GDS (run r26) and gave r25's
   databases byte for byte, but ran no sign-off of its own.
-- The surviving mutants 14 and 17 were not proved equivalent, and the
-  proof of 4, 15 and 32 holds only while scan_en is low, at RTL, within
-  two tree levels. The stand-in for 17 is a simulation, and 14 has none.
+- Surviving mutant 17 was not proved equivalent, and its stand-in is a
+  simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
+  RTL, within their scopes, and the proof of 14 from a start with no
+  OUTBUF access in flight, as after either reset.
 - Global placement aims the nets into OUTBUF, the upright macro, 282.9 um
   off their pins. The cause was read in the placer's public source, not in
   the installed build's. A workaround was tried at placement only (run

@@ -42,7 +42,7 @@ check-layout:
 check-antenna:
 	python3 tests/checks/antenna.py --gds $(CHECK_GDS) --threads $(THREADS) --out $(CHECK_OUT)/antenna
 
-# Prove the clock gate survivors of the mutant draw equivalent while scan_en is low, with two trials that must fail
+# Prove four survivors of the mutant draw equivalent while scan_en is low, with three trials that must fail
 check-survivors:
 	python3 tests/mutants/survivors.py --jobs 4 --out $(CHECK_OUT)/survivors
 

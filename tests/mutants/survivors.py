@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence proofs of the clock gate survivors
+# Equivalence proofs of the mutant survivors
 
 import argparse
 import os
@@ -25,27 +25,50 @@ MACRO = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_
 
 MULTIPLIERS = ["u_lo_even", "u_lo_odd", "u_hi_even", "u_hi_odd"]
 
-# Each scope takes in the level that orders the mutated level's input, so no
-# input order is assumed. The tree_mac instances name the multipliers to cut.
+# The formatter scope reads an OUTBUF model in place of the wrapper. The
+# training SRAM feeds no compared output, so its wrapper is read as a blackbox,
+# with the macro model for its ports.
+FORMATTER_SOURCES = ["pam_slicer.sv", "soft_formatter.sv", "sram_1p_256x16.sv"]
+FORMATTER_MACRO = ["RM_IHPSG13_1P_256x16_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+MODELS = {"slicer_formatter": "outbuf_model.sv"}
+
+# OUTBUF is read back the clock after each write, so no access may be in
+# flight at the start. These registers start low, as after either reset, and
+# the model starts knowing no word.
+START_LOW = {"slicer_formatter": ["u_slicer.soft_valid", "u_fmt.write_valid", "u_fmt.read_valid",
+                                  "u_fmt.u_outbuf.written"]}
+
+# Each scope takes in the level or block that orders the mutated block's
+# input, so no input order is assumed. The slicer is taken in because the
+# formatter's read-back needs soft_valid low in the clock after each pulse.
+# The tree_mac instances name the multipliers to cut.
 SCOPES = {
     "levels_4_5": ["u_l4.u_mac", "u_l5.u_mac_odd", "u_l5.u_mac_even"],
     "levels_3_4": ["u_l3.u_mac", "u_l4.u_mac"],
+    "slicer_formatter": [],
 }
 
-# Name, scope, file, line, expression, its mutation, expected result. The
-# mutations of tree_level_ram name BRANCHES == 8 so that level 3 stays as it is.
+# Name, scope, file, edits (line, expression, its mutation), expected result.
+# The mutations of tree_level_ram name BRANCHES == 8 so that level 3 stays as
+# it is. Survivor 14 holds bit 0 of symbol at 0 wherever it is read, as the
+# stuck Q pin does, so bit 1 never toggles either.
 CHECKS = [
-    ("survivor 4", "levels_4_5", "tree_level5.sv", 40,
-     "!in_odd", "(index == 5 || !in_odd)", "PROVED"),
-    ("survivor 15", "levels_3_4", "tree_level_ram.sv", 43,
-     "!in_odd", "(BRANCHES == 8 && index == 0 || !in_odd)", "PROVED"),
-    ("survivor 32", "levels_4_5", "tree_level5.sv", 40,
-     "in_index == 3'(index)", "(index == 7 || in_index == 3'(index))", "PROVED"),
-    ("trial level 5", "levels_4_5", "tree_level5.sv", 40,
-     "in_index == 3'(index)", "(in_index == 3'(index) || index == 6 && in_index == 7)", "FAILED"),
-    ("trial level 4", "levels_3_4", "tree_level_ram.sv", 43,
-     "in_index == INDEX_WIDTH'(index)",
-     "(in_index == INDEX_WIDTH'(index) || BRANCHES == 8 && index == 1 && in_index == 2)", "FAILED"),
+    ("survivor 4", "levels_4_5", "tree_level5.sv",
+     [(40, "!in_odd", "(index == 5 || !in_odd)")], "PROVED"),
+    ("survivor 15", "levels_3_4", "tree_level_ram.sv",
+     [(43, "!in_odd", "(BRANCHES == 8 && index == 0 || !in_odd)")], "PROVED"),
+    ("survivor 32", "levels_4_5", "tree_level5.sv",
+     [(40, "in_index == 3'(index)", "(index == 7 || in_index == 3'(index))")], "PROVED"),
+    ("trial level 5", "levels_4_5", "tree_level5.sv",
+     [(40, "in_index == 3'(index)", "(in_index == 3'(index) || index == 6 && in_index == 7)")], "FAILED"),
+    ("trial level 4", "levels_3_4", "tree_level_ram.sv",
+     [(43, "in_index == INDEX_WIDTH'(index)",
+       "(in_index == INDEX_WIDTH'(index) || BRANCHES == 8 && index == 1 && in_index == 2)")], "FAILED"),
+    ("survivor 14", "slicer_formatter", "soft_formatter.sv",
+     [(39, "symbol + 2'd1", "{symbol[1], 1'b0} + 2'd1"),
+      (45, "{1'b0, symbol, soft_k}", "{1'b0, symbol[1], 1'b0, soft_k}")], "PROVED"),
+    ("trial outbuf", "slicer_formatter", "soft_formatter.sv",
+     [(77, ".b_addr  (buffer_addr)", ".b_addr  (buffer_addr ^ 8'd1)")], "FAILED"),
 ]
 
 print_lock = threading.Lock()
@@ -60,19 +83,24 @@ def slug(name):
     return name.replace(" ", "_")
 
 
-def mutate(name, file_name, line_number, expression, mutation, folder):
+def mutate(name, file_name, edits, folder):
     lines = (RTL / file_name).read_text().splitlines(keepends=True)
-    line = lines[line_number - 1]
-    if line.count(expression) != 1:
-        raise RuntimeError("%s: %s:%d does not hold '%s' exactly once" % (name, file_name, line_number, expression))
-    lines[line_number - 1] = line.replace(expression, mutation)
+    for line_number, expression, mutation in edits:
+        line = lines[line_number - 1]
+        if line.count(expression) != 1:
+            raise RuntimeError("%s: %s:%d does not hold '%s' exactly once" % (
+                name, file_name, line_number, expression))
+        lines[line_number - 1] = line.replace(expression, mutation)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / file_name).write_text("".join(lines))
-    say("%s: rtl/%s:%d now reads: %s" % (name, file_name, line_number, lines[line_number - 1].strip()))
+    for line_number, _, _ in edits:
+        say("%s: rtl/%s:%d now reads: %s" % (name, file_name, line_number, lines[line_number - 1].strip()))
     return folder / file_name
 
 
 def copy_script(scope, design, sources):
+    if scope in MODELS:
+        return model_copy_script(scope, design, sources)
     files = " ".join(str(path) for path in sources)
     lines = [
         "read_slang --top %s --blackboxed-module mult_pipe --blackboxed-module sram_2p_256x32 %s" % (scope, files),
@@ -116,10 +144,62 @@ def copy_script(scope, design, sources):
     return lines
 
 
+def model_copy_script(scope, design, sources):
+    files = " ".join(str(path) for path in sources)
+    return [
+        "# Read the model with the Verilog frontend, which knows $anyseq. Slang",
+        "# reads an undriven variable as x, which setundef -zero would then tie",
+        "# to zero in both copies.",
+        "read_verilog -formal -sv %s" % (HERE / MODELS[scope]),
+        "read_slang --top %s --blackboxed-module sram_1p_256x16 %s" % (scope, files),
+        "hierarchy -top %s" % scope,
+        "proc",
+        "",
+        "# Name the model's registers after their outputs, so that the start pairs",
+        "# them across the copies",
+        "rename -wire sram_2p_256x32/t:$dff",
+        "flatten",
+        "opt_clean",
+        "",
+        "# Stop unless a free word reaches the OUTBUF read data",
+        "select -assert-count 1 w:u_fmt.u_outbuf.b_dout %ci* t:$anyseq %i",
+        "",
+        "# Read an undefined bit as zero, the same in both copies",
+        "setundef -zero",
+        "",
+        "# Clock each gated register from clk with the gate's request as its enable",
+        "formalff -declockgate",
+        "opt_clean",
+        "",
+        "# Stop on a gate or a register left off clk and clk_soft. The out_*",
+        "# registers on clk_soft then load on every clk edge. That loses nothing,",
+        "# because they only copy stage registers that must already agree.",
+        "select -assert-none t:$dlatch",
+        "select -assert-none t:$*ff* w:clk w:clk_soft %u %co:+[CLK] %d",
+        "",
+        "# Stop if the training SRAM reaches a compared output. The OUTBUF model",
+        "# stays in, and its pins are not compared, because the survivor changes",
+        "# its addresses.",
+        "select -assert-none t:sram_1p_256x16",
+        "rename %s %s" % (scope, design),
+        "design -stash %s" % design,
+        "",
+    ]
+
+
+def scope_sources(scope):
+    if scope in MODELS:
+        rtl = [RTL / name for name in FORMATTER_SOURCES]
+        common = [SRAM / name for name in FORMATTER_MACRO]
+    else:
+        rtl = [RTL / name for name in SOURCES]
+        common = [SRAM / name for name in MACRO]
+    return rtl, common + [HERE / "clock_gate_model.sv", HERE / ("%s.sv" % scope)]
+
+
 def miter_script(scope, mutant, scan_free):
-    original = [RTL / name for name in SOURCES]
+    original, common = scope_sources(scope)
     changed = [mutant if path.name == mutant.name else path for path in original]
-    common = [SRAM / name for name in MACRO] + [HERE / "clock_gate_model.sv", HERE / ("%s.sv" % scope)]
     lines = copy_script(scope, "gold", original + common)
     lines += copy_script(scope, "gate", changed + common)
     lines += [
@@ -151,7 +231,7 @@ def miter_script(scope, mutant, scan_free):
     return "\n".join(lines) + "\n"
 
 
-def add_start(text):
+def add_start(text, start_low=()):
     # Give every register pair one shared arbitrary value in the first cycle.
     # The start is built into the logic rather than assumed, so that scorr can
     # merge the pairs that stay equal.
@@ -160,26 +240,38 @@ def add_start(text):
         width = int(re.search(r"parameter \\WIDTH (\d+)", match.group(2)).group(1))
         cells[match.group(1)] = (width, match.start(2), match.end(2))
 
+    # Pair the RTL's registers and the model's, which keep public names
     pairs = []
     for name in cells:
-        if name.startswith("$flatten\\gold."):
-            other = name.replace("$flatten\\gold.", "$flatten\\gate.", 1)
-            if other not in cells:
-                raise RuntimeError("register %s has no partner in the mutated copy" % name)
-            pairs.append((name, other))
+        for prefix in ["$flatten\\gold.", "\\gold."]:
+            if name.startswith(prefix):
+                other = name.replace(prefix, prefix.replace("gold", "gate"), 1)
+                if other not in cells:
+                    raise RuntimeError("register %s has no partner in the mutated copy" % name)
+                pairs.append((name, other))
     if len(pairs) * 2 != len(cells):
         raise RuntimeError("%d registers, %d pairs" % (len(cells), len(pairs)))
+    low = []
+    for path in start_low:
+        found = [name for name in ["$flatten\\gold.$driver$%s" % path, "\\gold.%s$dff" % path] if name in cells]
+        if len(found) != 1:
+            raise RuntimeError("no register %s to start low" % path)
+        low += found
 
     edits = []
     wires = ["  wire $start"]
     added = ["  cell $initstate $start_cell", "    connect \\Y $start", "  end"]
     for index, pair in enumerate(sorted(pairs)):
         width = cells[pair[0]][0]
-        wires.append("  wire width %d $start_value_%d" % (width, index))
-        added += ["  cell $anyconst $start_value_cell_%d" % index,
-                  "    parameter \\WIDTH %d" % width,
-                  "    connect \\Y $start_value_%d" % index,
-                  "  end"]
+        value = "$start_value_%d" % index
+        if pair[0] in low:
+            value = "%d'%s" % (width, "0" * width)
+        else:
+            wires.append("  wire width %d %s" % (width, value))
+            added += ["  cell $anyconst $start_value_cell_%d" % index,
+                      "    parameter \\WIDTH %d" % width,
+                      "    connect \\Y %s" % value,
+                      "  end"]
         for side, name in zip(["gold", "gate"], pair):
             width, start, end = cells[name]
             body = text[start:end]
@@ -190,7 +282,7 @@ def add_start(text):
             added += ["  cell $mux $start_mux_%s_%d" % (side, index),
                       "    parameter \\WIDTH %d" % width,
                       "    connect \\A %s" % register,
-                      "    connect \\B $start_value_%d" % index,
+                      "    connect \\B %s" % value,
                       "    connect \\S $start",
                       "    connect \\Y %s" % q.group(1),
                       "  end"]
@@ -252,14 +344,14 @@ def prove(name, folder, limit):
 
 
 def run_check(check, out, limit, scan_free):
-    name, scope, file_name, line_number, expression, mutation, expected = check
+    name, scope, file_name, edits, expected = check
     folder = out / slug(name)
     folder.mkdir(parents=True, exist_ok=True)
     began = time.time()
 
     # Build the miter
     try:
-        mutant = mutate(name, file_name, line_number, expression, mutation, folder / "mutant")
+        mutant = mutate(name, file_name, edits, folder / "mutant")
     except RuntimeError as error:
         say(str(error))
         return name, "UNDECIDED", time.time() - began, expected
@@ -272,12 +364,14 @@ def run_check(check, out, limit, scan_free):
         return name, "UNDECIDED", time.time() - began, expected
     compared = len(re.findall(r"^gold/", (folder / "yosys.log").read_text(), re.M))
     try:
-        text, pairs, bits = add_start((folder / "miter.il").read_text())
+        text, pairs, bits = add_start((folder / "miter.il").read_text(), START_LOW.get(scope, []))
     except RuntimeError as error:
         say("%s: %s" % (name, error))
         return name, "UNDECIDED", time.time() - began, expected
     (folder / "miter_start.il").write_text(text)
     say("%s: %d compared ports, %d register pairs (%d bits) start equal" % (name, compared, pairs, bits))
+    if scope in START_LOW:
+        say("%s: %s start low" % (name, ", ".join(START_LOW[scope])))
 
     # Prove
     verdict = prove(name, folder, limit)
@@ -285,7 +379,7 @@ def run_check(check, out, limit, scan_free):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove the clock gate survivors equivalent to the RTL")
+    parser = argparse.ArgumentParser(description="Prove the mutant survivors equivalent to the RTL")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "survivors"))
     parser.add_argument("--limit", type=int, default=1800, help="seconds per proof")
     parser.add_argument("--jobs", type=int, default=4, choices=[1, 2, 3, 4])

@@ -278,8 +278,8 @@ Closed:
   of the limit at the workload (VSS, Metal1, r27's currents) and 32.3%
   while streaming (VSS, Metal5, a 0.62 um strap end at the core's south-east
   corner, r25's streaming currents).
-- Own proof that mutant survivors 4, 15 and 32 change no output of their
-  tree levels while scan_en is low (`make check-survivors`, run by `make
+- Own proof that mutant survivors 4, 15, 32 and 14 change no output of
+  their scopes while scan_en is low (`make check-survivors`, run by `make
   signoff` and `make release` beside the other checks; see Open).
 - The outline is frozen and the floorplan check holds the placed design to
   it.
@@ -295,9 +295,9 @@ Open (signoff/pending):
   is low, and the command's proof (20 CPU seconds a mutant, abc's scorr and
   dprove on the whole chip) and its scan analysis leave them undecided, so
   none is replaced, while the bar allows four. Three of them are in the new
-  gates' enables, and an own proof (`make check-survivors`) shows that those
-  three change no output while scan_en is low. For mutant 17 the scan shift
-  simulation stands in, and for mutant 14 only the reasoning below. Release 1.1 drew four such
+  gates' enables. An own proof (`make check-survivors`) shows that those
+  three and mutant 14 change no output while scan_en is low, and for mutant
+  17 the scan shift simulation stands in. Release 1.1 drew four such
   survivors and passed. A trial of the mutant check with the configuration's
   patience raised from 3 to 10 gave the same five survivors: the proof's
   limit of 20 CPU seconds a mutant stayed as it was. The chip bench is
@@ -319,7 +319,7 @@ Open (signoff/pending):
   | 15 | level 4's pending register of branch 0 also loads on the odd sample | the same, at level 4; proved equivalent with scan_en low |
   | 32 | level 5's pending register of branch 7 loads on every even sample | level 4 sends branches 0 to 7 even, then 0 to 7 odd, so the last even load is branch 7's own, before its push; proved equivalent with scan_en low |
   | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist, and with that gate's SCE pin tied low on r25's netlist (trial scan-gate of `make check-trials`) it fails with 1,158 wrong bits in chain 0, the first at a register behind the gate |
-  | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, which changes at most once every four clocks, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15); no proof, because it changes OUTBUF's addresses and the proof cuts the SRAMs out |
+  | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, and the slicer never gives soft values in two clocks running, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15); proved equivalent with an OUTBUF model (below) |
 
   `make check-survivors` (tests/mutants/survivors.py) proves mutants 4, 15
   and 32 equivalent to the RTL with SBY (ABC's scorr, then pdr). Each proof
@@ -342,6 +342,27 @@ Open (signoff/pending):
   shifts the chains instead, where mutant 17's stand-in applies. The proofs
   say nothing of the SRAM macros, the multipliers or the levels outside
   each scope, which these mutations leave unchanged.
+
+  Mutant 14 is proved in a third scope, the slicer with the formatter,
+  because it moves OUTBUF's addresses, so the SRAM cannot be cut out with
+  its pins compared. The OUTBUF wrapper is replaced there by a model
+  (tests/mutants/outbuf_model.sv) that keeps only the last full-word write
+  on port A. A port B read of that address a clock later returns the word
+  and holds it until the next read. Every other read, including one of an
+  address that port A writes in the same clock, returns a free word chosen
+  separately in each copy, so the proof holds for any memory contents. Only
+  the formatter's three outputs are compared. Both copies start with every
+  register equal and arbitrary, except soft_valid, write_valid and
+  read_valid, which start low as after either reset, and the model starts
+  knowing no word. From a fully arbitrary start the proof fails in step 5
+  on a read with no write before it, and with the formatter alone it fails
+  where soft_valid is high in two clocks running, which the slicer never
+  gives. A trial that reads OUTBUF with bit 0 of the address inverted must
+  fail, and does in step 7. The mutation is written as two RTL edits that
+  hold bit 0 of the count at 0 wherever it is read, as the stuck output of
+  the register does. Each of the two takes about 2 s. The proof of mutant
+  14 and its trial were added after release run r30 and have run in the
+  working checkout only, with the whole check at 4 jobs (9 min 59 s, PASS).
 
 - The starting utilization, 50.8% of the frozen core against 52% within a
   point (the floorplan check's own key). The clock gates removed 4,725
