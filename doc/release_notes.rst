@@ -14,10 +14,10 @@ earlier release runs, r19 (commit d7d3bfe, before the leaf change) and r23
 (commit 68b75c0, before the tie cells were moved), ended the same way.
 Release 1.1 at commit f2cd68c remains the signed-off release. Release 1.2's
 later release runs, r27 (commit bfaf666, built from an empty folder at
-6821096) and r30 (commit 8acfe2d, built from an empty folder at 34c77d2),
-rebuilt r25's layout byte for byte and ended the same way, r27 with the
-antenna check and the new hand-off models below, and r30 with the own
-proof of three mutant survivors.
+6821096), r30 and r31 (commits 8acfe2d and 0c771cf, built from an empty
+folder at 34c77d2), rebuilt r25's layout byte for byte and ended the same
+way, r27 with the antenna check and the new hand-off models below, r30 with
+the own proof of three mutant survivors and r31 with that of a fourth.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,7 +76,8 @@ Changes since release 1.1
 - After run r30, the same check also proves survivor 14 equivalent, with
   the slicer and the formatter in scope and OUTBUF replaced by a model that
   knows only its last write, and a trial that reads OUTBUF at a wrong
-  address must fail. This part ran in the working checkout only.
+  address must fail. Release run r31 (commit 0c771cf, on r30's clone) ran
+  it with the same sign-off result as r30.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r25)
@@ -130,6 +131,8 @@ empty build folder (runs/r25_release.rst).
   byte for byte again: the sign-off command under its release bars and
   every own check, the survivor proofs among them, with the same result,
   then ``make handoff``, ``make handoff-check`` and ``make check-trials``.
+  Release run r31 (runs/r31_release.rst) repeated the sign-off and the own
+  checks at commit 0c771cf, with the proof of survivor 14.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
 
@@ -152,7 +155,7 @@ What was not checked
   the installed build's. A workaround was tried at placement only (run
   r28) and not taken into the flow (README).
 - Streaming power, the clock report and the latency report were not made
-  again in r27 or r30, whose layout is r25's.
+  again in r27, r30 or r31, whose layout is r25's.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -40,6 +40,7 @@ r27  bfaf666  release, FAIL        +0.250  0       +0.032   0         0         
 r28  33f7b64  placement trial      -0.17   -0.29   not run  n/a       n/a           n/a        r28_outbuf_pin_trial.rst
 r29  24f472e  current density      n/a     n/a     n/a      n/a       n/a           1.04 mm2   r29_current_density.rst
 r30  8acfe2d  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r30_release.rst
+r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r31_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -91,6 +92,8 @@ currents of r27 and of r25's streaming run on each segment's own shape,
 with the current density check of commit 24f472e. r30 is a release run
 from an empty folder of the commit that adds the survivor proofs to ``make
 release``; it rebuilt r25's databases byte for byte and ended as r27.
+r31 judges r30's clone again at the commit that adds the proof of mutant
+survivor 14, with the same result.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -13,36 +13,37 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of run r25, which release runs r27 and
-r30 of release 1.2 rebuilt byte for byte: SRAM rows along the north and
-south core edges with their pins facing the logic, OUTBUF upright at the east end, the ADC pads on the west and the
-soft outputs on the east.
+The picture is the finished layout of run r25, which release runs r27, r30
+and r31 of release 1.2 rebuilt byte for byte: SRAM rows along the north and
+south core edges with their pins facing the logic, OUTBUF upright at the
+east end, the ADC pads on the west and the soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. Its latest release run, r30, is a fresh
-clone of commit 34c77d2 beside a copy of the locked limits, with build/ a
-link to an empty cache folder. It built every stage with `make final
-THREADS=8`, and `make release THREADS=8` judged that layout after the clone
-had pulled commit 8acfe2d, which changes no input of a stage. Every
-database and the DEF of r30 equal those of the release runs r27 and r25
-(commit 54cf85a, judged at dd58b77) byte for byte, and all three ended in
-SIGNOFF FAIL on one item, the mutant bar over all modules: 25 of 30 caught
-(83.3%) against 85%. The five survivors change no output while scan_en is
-low, which an own proof shows for three of them, and the command's proof
-leaves them undecided on this design (see Open). The other 29 checks
-passed, with the record of runs/signoff.csv, which r25 renewed from the
-same layout, and every own check passed: floorplan (with the starting
-utilization listed as a miss), scan shift, four-state, clocks with the SRAM
-table, TopMetal2 spacing, current density, the stricter antenna check (0
-markers) and, from r30, the survivor proofs. The figures below are r25's,
-and r27 and r30 gave the same. Release 1.1 at commit f2cd68c (run r15)
-remains the signed-off release. The earlier release runs of release 1.2,
-r19 (commit d7d3bfe) and r23 (commit 68b75c0), ended the same way. r25
-differs from r23 only in the SRAMs' tie cells, which now stand next to
-their pins, and in a diode at each tied input whose tie cell stands over
-30 um away. The stricter antenna deck, which marked three long tie wires
-into OUTBUF on r23's GDS, marks nothing on r25's.
+Release 1.2 is not signed off. Its latest release runs, r30 and r31, are a
+fresh clone of commit 34c77d2 beside a copy of the locked limits, with
+build/ a link to an empty cache folder. It built every stage with `make
+final THREADS=8`, and `make release THREADS=8` judged that layout after the
+clone had pulled commit 8acfe2d (r30) and again after it had pulled 0c771cf
+(r31), neither of which changes an input of a stage. Every database and the
+DEF of r30 equal those of the release runs r27 and r25 (commit 54cf85a,
+judged at dd58b77) byte for byte, and all four runs ended in SIGNOFF FAIL on
+one item, the mutant bar over all modules: 25 of 30 caught (83.3%) against
+85%. The five survivors change no output while scan_en is low, which an own
+proof shows for four of them, and the command's proof leaves them undecided
+on this design (see Open). The other 29 checks passed, with the record of
+runs/signoff.csv, which r25 renewed from the same layout, and every own
+check passed: floorplan (with the starting utilization listed as a miss),
+scan shift, four-state, clocks with the SRAM table, TopMetal2 spacing,
+current density, the stricter antenna check (0 markers) and, from r30, the
+survivor proofs (four survivors in r31). The figures below are r25's, and
+r27, r30 and r31 gave the same. Release 1.1 at commit f2cd68c (run r15)
+remains the signed-off release. The earlier release runs of release 1.2, r19
+(commit d7d3bfe) and r23 (commit 68b75c0), ended the same way. r25 differs
+from r23 only in the SRAMs' tie cells, which now stand next to their pins,
+and in a diode at each tied input whose tie cell stands over 30 um away. The
+stricter antenna deck, which marked three long tie wires into OUTBUF on
+r23's GDS, marks nothing on r25's.
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
@@ -109,8 +110,9 @@ runs/r19_release.rst give the details, runs/r17_power_analysis.rst the
 power analysis before the change, runs/r18_gated_clock_tree.rst and
 runs/r22_leaf_buffers.rst the trials of the clock stage, and
 doc/release_notes.rst what release 1.2 contains and what was and was not
-checked. runs/r27_release.rst and runs/r30_release.rst give the release
-runs of commits bfaf666 and 8acfe2d, whose layout is r25's. Later commits
+checked. runs/r27_release.rst, runs/r30_release.rst and
+runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d and
+0c771cf, whose layout is r25's. Later commits
 change only documents, records and the pending reasons.
 
 ## Hand-off
@@ -303,8 +305,8 @@ Open (signoff/pending):
   limit of 20 CPU seconds a mutant stayed as it was. The chip bench is
   locked, and an extra bench does not count at a release, so no test of the
   project's can catch them there. Run r20 repeated the check with the
-  installed command (1.6d), the release runs r23, r25, r27 and r30 ran it
-  again, and so did runs of the mutant check alone on commits 126e79c,
+  installed command (1.6d), the release runs r23, r25, r27, r30 and r31 ran
+  it again, and so did runs of the mutant check alone on commits 126e79c,
   6821096 and d12fd27 (the last in 3 min 55 s, with the command unchanged
   since r20): the same draw, the same survivors and the same three mutants
   proved equivalent each time. The command's guide gives the proof about a
@@ -360,9 +362,9 @@ Open (signoff/pending):
   gives. A trial that reads OUTBUF with bit 0 of the address inverted must
   fail, and does in step 7. The mutation is written as two RTL edits that
   hold bit 0 of the count at 0 wherever it is read, as the stuck output of
-  the register does. Each of the two takes about 2 s. The proof of mutant
-  14 and its trial were added after release run r30 and have run in the
-  working checkout only, with the whole check at 4 jobs (9 min 59 s, PASS).
+  the register does. Each of the two takes about 2 s. Release run r31 ran
+  the whole check beside the sign-off command, with mutant 4's proof at
+  576 s.
 
 - The starting utilization, 50.8% of the frozen core against 52% within a
   point (the floorplan check's own key). The clock gates removed 4,725
