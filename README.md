@@ -308,12 +308,13 @@ Open (signoff/pending):
   installed command (1.6d), the release runs r23, r25, r27, r30 and r31 ran
   it again, and so did runs of the mutant check alone on commits 126e79c,
   6821096 and d12fd27 (the last in 3 min 55 s, with the command unchanged
-  since r20): the same draw, the same survivors and the same three mutants
-  proved equivalent each time. The command's guide gives the proof about a
-  minute, while the command line of each survivor's proof holds it to 20 CPU
-  seconds (prlimit --cpu=20), and each proof log is empty. Two trials that
-  also held the gates' SCE pin, and then the scan_en pad's output, at 0
-  under [[inserted]] left survivor 17 standing, so neither entry was kept.
+  since r20): the same draw, the same survivors and the same three other
+  mutants proved equivalent by the command each time. The command's guide
+  gives the proof about a minute, while the command line of each survivor's
+  proof holds it to 20 CPU seconds (prlimit --cpu=20), and each proof log is
+  empty. Two trials that also held the gates' SCE pin, and then the scan_en
+  pad's output, at 0 under [[inserted]] left survivor 17 standing, so
+  neither entry was kept.
 
   | Mutant | Change | Why no run catches it, and what stands in |
   |---|---|---|
@@ -325,25 +326,25 @@ Open (signoff/pending):
 
   `make check-survivors` (tests/mutants/survivors.py) proves mutants 4, 15
   and 32 equivalent to the RTL with SBY (ABC's scorr, then pdr). Each proof
-  takes the mutated tree level together with the level that orders its
-  input (levels 4 and 5 for mutants 4 and 32, levels 3 and 4 for mutant
-  15), so no input order is assumed. Both copies start with every register
-  equal and arbitrary, with no reset, and every input is free except
-  scan_en, which is held low. The SRAM wrappers and the multipliers are cut
-  out: their input pins are compared in every cycle, with the scope's
-  outputs, and both copies read the same values from their outputs. The
-  clock gates are modelled as a latch and an AND, and rst_n acts at clock
-  edges. Two trials in the same scopes widen a gate's enable to a wrong
-  branch, and the check fails unless each gives a counterexample (in steps
-  16 and 5). The check took 8 min 38 s at 4 jobs in the working checkout,
-  mutant 4 taking 518 s of it, and mutant 4 took 369 s in release run r30,
-  against a limit of 1,800 s a proof. With scan_en left free
-  the three proofs fail within 19 cycles, because at RTL scan_en only opens
-  every gate, and a pulse then copies the pending register of the branch
-  that in_index names into every job queue slot. In the netlist scan_en
-  shifts the chains instead, where mutant 17's stand-in applies. The proofs
-  say nothing of the SRAM macros, the multipliers or the levels outside
-  each scope, which these mutations leave unchanged.
+  takes the mutated tree level together with the level that orders its input
+  (levels 4 and 5 for mutants 4 and 32, levels 3 and 4 for mutant 15), so no
+  input order is assumed. Both copies start with every register equal and
+  arbitrary, with no reset, and every input is free except scan_en, which is
+  held low. The SRAM wrappers and the multipliers are cut out: their input
+  pins are compared in every cycle, with the scope's outputs, and both
+  copies read the same values from their outputs. The clock gates are
+  modelled as a latch and an AND, and rst_n acts at clock edges. Two trials
+  in the same scopes widen a gate's enable to a wrong branch, and the check
+  fails unless each gives a counterexample (in steps 16 and 5). The check
+  took 8 min 38 s at 4 jobs in the working checkout, mutant 4 taking 518 s
+  of it, and mutant 4 took 369 s in release run r30, against a limit of
+  1,800 s a proof. With scan_en left free the three proofs fail within 19
+  cycles, because at RTL scan_en only opens every gate, and a pulse then
+  copies the pending register of the branch that in_index names into every
+  job queue slot. In the netlist scan_en shifts the chains instead, where
+  mutant 17's stand-in applies. The proofs say nothing of the SRAM macros,
+  the multipliers or the levels outside each scope, which these mutations
+  leave unchanged.
 
   Mutant 14 is proved in a third scope, the slicer with the formatter,
   because it moves OUTBUF's addresses, so the SRAM cannot be cut out with
