@@ -80,18 +80,18 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# The outline frozen at the RTL freeze, as the specification's floorplan section states it
-set frozen_die {0.0 0.0 3306.0 2000.0}
-set frozen_core {390.24 427.14 2916.00 1572.48}
-foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+# The outline as the specification's floorplan section states it
+set stated_die {0.0 0.0 3306.0 2000.0}
+set stated_core {390.24 442.26 2916.00 1561.14}
+foreach {name box stated} [list die $die $stated_die core $core $stated_core] {
   set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   set equal 1
-  foreach value $found target $frozen {
+  foreach value $found target $stated {
     if {abs($value - $target) > 0.001} {
       set equal 0
     }
   }
-  check "frozen $name outline" $equal "[format {%.2f %.2f %.2f %.2f} {*}$found] um, frozen [format {%.2f %.2f %.2f %.2f} {*}$frozen] um"
+  check "stated $name outline" $equal "[format {%.2f %.2f %.2f %.2f} {*}$found] um, stated [format {%.2f %.2f %.2f %.2f} {*}$stated] um"
 }
 
 # Core rows fill a rectangle

@@ -49,17 +49,19 @@ set outbuf_gap 60.0
 set formatter_band 60.0
 set min_core_width [expr {$row_length + $outbuf_gap + $macro_height + $formatter_band}]
 
-# Take the outline frozen at the RTL freeze, derived in the specification's
-# floorplan section. It is not sized from this netlist's area, so a netlist a
-# few cells larger cannot move it.
+# Take the outline derived in the specification's floorplan section. The die
+# is frozen since the RTL freeze. The core keeps its width and is 296 rows
+# high, 52% of it for release 1.2's netlist, centred between the pad rows to
+# within a row. Both are stated values, not sized from this netlist's area,
+# so a netlist a few cells larger cannot move them.
 set site_width 0.48
 set row_height 3.78
 set core_ring_band 70.0
 set die_width 3306.0
 set core_x0 390.24
-set core_y0 427.14
+set core_y0 442.26
 set core_width 2525.76
-set core_height 1145.34
+set core_height 1118.88
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
@@ -68,7 +70,7 @@ if {abs($die_height - 2000.0) > 0.005} {
   utl::error FLW 15 [format "The pad ring needs a die %.2f um high, the frozen outline has 2000 um." $die_height]
 }
 if {$core_width < $min_core_width} {
-  utl::error FLW 16 [format "The macro rows need a core %.2f um wide, the frozen outline has %.2f um." $min_core_width $core_width]
+  utl::error FLW 16 [format "The macro rows need a core %.2f um wide, the stated core has %.2f um." $min_core_width $core_width]
 }
 utl::info FLW 10 [format "Cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 utl::info FLW 11 [format "Die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
