@@ -13,8 +13,10 @@ cases of that structure that the trial had not (S12, S13), and the ECO
 stage's incremental route one more (S14). The clock gates of release 1.2
 were reviewed in the same way, from the specification with its gate table
 and release 1.1's clock report, before their trial clock stage, and gave G1
-to G8. Every fix below is part of the specification, and the table
-names the test or run that shows it holds.
+to G8. The lower core of release 1.2, which takes the starting utilization
+back to 52% in the same die, was reviewed in the same way on its placement
+and clock stages, and gave O1 and O2. Every fix below is part of the
+specification, and the table names the test or run that shows it holds.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +384,26 @@ names the test or run that shows it holds.
        which 81% of the clocks are in DP_RESET, and about 24 mW while
        streaming.
      - Run r17, and sign-off's power figure of the release run.
+   * - O1
+     - The lower core moves the buffer ahead of the divider 34 um north, so
+       the divider's own branch grows from 2,241 to 2,274 um and takes a
+       tenth buffer (one every 250 um). On the routed trial database the
+       divider's clock pin moves from 1.873 to 2.025 ns at the slow corner,
+       out_clk at its pad input from 3.025 to 3.240 ns, the clk_div2
+       registers from 2.915 to 3.050 ns and the insertion from 3.050 to
+       3.174 ns, against 3.5 ns.
+     - minor
+     - None. Every figure stays within its target, and the specification
+       now gives the divider's arrival as about 2 ns. Fixing the divider's
+       place in the floorplan, so that global placement no longer sets the
+       branch's length, was not tried. The README lists the margins.
+     - The clock check and sign-off's port skew in scan_shift of release
+       run r32.
+   * - O2
+     - The specification's outline table, the README and the floorplan
+       check's stated core must change together, or the check holds the
+       layout to an outline that no document gives.
+     - minor
+     - The specification's floorplan section, the README and the check give
+       the same core (296 rows at 390.24, 442.26 um) in the same commit.
+     - ``make check-floorplan``, which fails on any other core.

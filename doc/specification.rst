@@ -482,7 +482,7 @@ The divider flop does not hang on the register tree. Its clock comes from the
 clk pad over a branch of its own, a buffer every 250 um north through the
 channel and east along the divider's row, and then buffers ahead of its
 clock pin until it switches 1.1 ns before the mean flop arrival, about
-1.8 ns after the pad edge at the slow corner. In scan shift the divider
+2 ns after the pad edge at the slow corner. In scan shift the divider
 drives the out_clk port as data, so it counts among the port registers,
 whose clock may lie at most 1.2 ns from the mean. The divider's
 clock-to-output, the ``clock_buf``, the inverter, the soft-output mux and
@@ -588,27 +588,29 @@ Hold delay cells           7 x 54 + 27 flop-driven SRAM inputs,        6,600 um�
                            16.33 um² each                              1.0% of cells
 =========================  ==========================================  ==============
 
-The first synthesis fixed the outline, and it was frozen with the RTL. That
-netlist held 0.80 mm² of standard cells, so at 52% the core takes
-(0.80 + 0.70) mm² / 0.52 = 2.89 mm², which is 303 cell rows at the 2,525.76
-um width. The core is placed on the cell grid, 813 sites from the die's west
-edge and 113 rows from its south edge, which centres it between the pad rows.
-These are the stated values that the floorplan script takes and that the
-floorplan check holds the placed design to, so a netlist a few cells larger
-does not move the outline. The starting utilization of each netlist is
-reported against them. The clock gates of release 1.2 take out the hold
-multiplexers of the gated banks, 4,725 cells in all, so its netlist fills
-50.8% of the frozen core at the start, 1.2 points under the 52% that sized
-it. The outline stays as frozen, and the floorplan check lists the
-difference as a miss.
+The first synthesis fixed the outline, and the die was frozen with the RTL.
+That netlist held 0.80 mm² of standard cells, so at 52% the core took
+(0.80 + 0.70) mm² / 0.52 = 2.89 mm², which was 303 cell rows at the
+2,525.76 um width. The clock gates of release 1.2 take out the hold
+multiplexers of the gated banks, 4,725 cells in all, and its synthesized
+netlist holds 767,520 um² of cells beside 701,993 um² of macros. That fills
+50.8% of the 303-row core, so release 1.2 keeps the die, the pad ring and
+the core's width and takes the core's height from the same rule:
+1.470 mm² / 0.52 / 2,525.76 um is 1,118.87 um, and 296 rows (1,118.88 um)
+give 52.0%. The core is placed on the cell grid, 813 sites from the die's
+west edge and 117 rows from its south edge, which centres it between the pad
+rows to within a row. These are the stated values that the floorplan script
+takes and that the floorplan check holds the placed design to, so a netlist
+a few cells larger does not move the outline. The starting utilization of
+each netlist is reported against them.
 
 =========================  ==============================  ====================
-Frozen outline             Derivation                      Value (um)
+Outline                    Derivation                      Value (um)
 =========================  ==============================  ====================
 Core width                 5,262 sites of 0.48 um          2,525.76
-Core height                303 rows of 3.78 um             1,145.34
-Core origin                813 sites, 113 rows             (390.24, 427.14)
-Die                        pad ring as derived above       3,306 x 2,000
+Core height                296 rows of 3.78 um             1,118.88
+Core origin                813 sites, 117 rows             (390.24, 442.26)
+Die, frozen                pad ring as derived above       3,306 x 2,000
 Die area                   3,306 um x 2,000 um             6,612,000 um²
 =========================  ==============================  ====================
 
