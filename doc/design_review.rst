@@ -393,10 +393,14 @@ specification, and the table names the test or run that shows it holds.
        registers from 2.915 to 3.050 ns and the insertion from 3.050 to
        3.174 ns, against 3.5 ns.
      - minor
-     - None. Every figure stays within its target, and the specification
-       now gives the divider's arrival as about 2 ns. Fixing the divider's
-       place in the floorplan, so that global placement no longer sets the
-       branch's length, was not tried. The README lists the margins.
+     - None. Every figure stays within its target. The branch's tenth
+       buffer does not set these figures: the clock stage tunes the
+       divider to 1.1 ns before the mean flop arrival, and it set that mean
+       0.089 ns later than in r25 (3.160 against 3.071 ns on its own
+       estimate), because the tree builder's tree reaches the latest gates'
+       registers later on the new placement. The specification now gives
+       the divider's arrival as about 2 ns, and the README lists the
+       margins.
      - The clock check and sign-off's port skew in scan_shift of release
        run r32.
    * - O2

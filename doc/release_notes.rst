@@ -6,25 +6,26 @@ Release 1.2
 
 Release 1.2 is release 1.1 with clock gates on its register banks and clock
 leaves sized to their loads, for power. Function, ports, pinout, the frozen
-outline and the specification's targets are those of release 1.1. It is not
-signed off: its release run r25 (commit dd58b77, built from an empty
-folder) ended in SIGNOFF FAIL on the mutant bar over all modules, 25 of 30
-against 26, with the other 29 checks and every own check passing. Its
-earlier release runs, r19 (commit d7d3bfe, before the leaf change) and r23
-(commit 68b75c0, before the tie cells were moved), ended the same way.
-Release 1.1 at commit f2cd68c remains the signed-off release. Release 1.2's
-later release runs, r27 (commit bfaf666, built from an empty folder at
-6821096), r30 and r31 (commits 8acfe2d and 0c771cf, built from an empty
-folder at 34c77d2), rebuilt r25's layout byte for byte and ended the same
-way, r27 with the antenna check and the new hand-off models below, r30 with
-the own proof of three mutant survivors and r31 with that of a fourth.
+die and the specification's targets are those of release 1.1, and the core
+is seven rows lower, so that the smaller netlist starts at 52% of it. It is
+not signed off: its release run r32 (commit 204bc46, built from an empty
+folder at 704870f) ended in SIGNOFF FAIL on the mutant bar over all modules,
+25 of 30 against 26, with the other 29 checks and every own check passing.
+Release 1.1 at commit f2cd68c remains the signed-off release. Its earlier
+release runs, r19 (commit d7d3bfe, before the leaf change), r23 (commit
+68b75c0, before the tie cells were moved) and r25 (commit dd58b77, in the
+core of the RTL freeze, at 50.8%), ended the same way, and so did r27, r30
+and r31 (commits bfaf666, 8acfe2d and 0c771cf), which rebuilt r25's layout
+byte for byte, r27 with the antenna check and the new hand-off models below,
+r30 with the own proof of three mutant survivors and r31 with that of a
+fourth.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power at the workload fell from 94.3 mW to 37.8 mW (run r17's aim: 50 mW,
+- Power at the workload fell from 94.3 mW to 38.2 mW (run r17's aim: 50 mW,
   the goal in signoff/gaura_wpmr.toml: 85 mW), and while the chip streams
-  from 172.3 mW to 147.0 mW. Run r17 took release 1.1's power apart by
+  from 172.3 mW to 147.4 mW. Run r17 took release 1.1's power apart by
   register bank first: 81% of the workload's clocks are spent in DP_RESET
   with every register clocked.
 - The RTL has 84 clock gates, where release 1.1 had 5: the delay lines,
@@ -78,61 +79,60 @@ Changes since release 1.1
   knows only its last write, and a trial that reads OUTBUF at a wrong
   address must fail. Release run r31 (commit 0c771cf, on r30's clone) ran
   it with the same sign-off result as r30.
+- From run r32: the core is 296 rows (1,118.88 um) high where it was 303,
+  at (390.24, 442.26) um in the same die, so the starting utilization is
+  52.0% where the core of the RTL freeze gave 50.8%. The specification's
+  floorplan section derives it, and the floorplan check holds the layout to
+  it. The divider's branch takes one buffer more, and the worst clock-pin
+  slew rose to 145.8 ps (see Known weaknesses).
 
 ================================  ===================  ===================
-Figure                            Release 1.1 (r15)    Release 1.2 (r25)
+Figure                            Release 1.1 (r15)    Release 1.2 (r32)
 ================================  ===================  ===================
-Power at the workload             94.3 mW              37.8 mW
-Power while streaming             172.3 mW (r20)       147.0 mW
-Clock network                     36.3 mW              9.4 mW
+Starting utilization              52.1%                52.0%
+Power at the workload             94.3 mW              38.2 mW
+Power while streaming             172.3 mW (r20)       147.4 mW
+Clock network                     36.3 mW              9.7 mW
 Sequential cells                  38.2 mW              9.0 mW
-Combinational cells               5.7 mW               5.5 mW
+Combinational cells               5.7 mW               5.6 mW
 Synthesized cells                 56,052               51,327
-Standard-cell area                1.097 mm²            1.040 mm²
-Setup, slow (internal)            +0.428 ns            +0.541 ns
-Setup, slow (soft outputs)        +0.320 ns            +0.250 ns
-Hold, fast                        +0.0437 ns           +0.0319 ns
-Core skew, slow                   0.454 ns             0.464 ns
-Insertion, slow                   2.934 ns             3.050 ns
-Port skew in scan_shift           0.960 ns             1.029 ns
-Worst clock-pin slew, typical     129 ps               115 ps
+Standard-cell area                1.097 mm²            1.042 mm²
+Setup, slow (internal)            +0.428 ns            +0.374 ns
+Setup, slow (soft outputs)        +0.320 ns            +0.445 ns
+Hold, fast                        +0.0437 ns           +0.0330 ns
+Core skew, slow                   0.454 ns             0.495 ns
+Insertion, slow                   2.934 ns             3.174 ns
+Port skew in scan_shift           0.960 ns             0.950 ns
+Worst clock-pin slew, typical     129 ps               146 ps
 Clock gates                       5                    268
-Clock buffers                     1,358                2,223
-Hold cells                        0.69%                0.94%
+Clock buffers                     1,358                2,285
+Hold cells                        0.69%                1.05%
 Stricter antenna deck             3 nets over 200      none
 ================================  ===================  ===================
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r25 at 8 threads in a fresh clone with an
-empty build folder (runs/r25_release.rst).
+All of the following ran in run r32 at 8 threads in a fresh clone with an
+empty build folder (runs/r32_release.rst).
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of
   runs/signoff.csv among them, which was renewed from the same layout
   before the release sign-off.
-- The project's own checks: the floorplan check (one listed miss, the
-  starting utilization), the scan shift simulation through every chain, the
-  four-state simulation after reset, the clock check with the SRAM
-  clock-arrival and hold table, TopMetal2 spacing beside wide lines, and
-  supply current density.
-- ``make streaming-power`` on the r25 layout.
-- ``make handoff`` and ``make handoff-check`` on the r25 layout, the clock
-  report and the latency report.
-- The stricter antenna deck, run by hand with KLayout on the r25 GDS: no
-  marker.
-- In release run r27 (runs/r27_release.rst), on the same layout rebuilt
-  byte for byte: the sign-off command under its release bars and every own
-  check again, with the same result, ``make check-antenna`` (no marker),
-  ``make handoff`` and ``make handoff-check`` with the new Liberty arcs,
-  and ``make check-trials``.
-- In release run r30 (runs/r30_release.rst), on the same layout rebuilt
-  byte for byte again: the sign-off command under its release bars and
-  every own check, the survivor proofs among them, with the same result,
-  then ``make handoff``, ``make handoff-check`` and ``make check-trials``.
-  Release run r31 (runs/r31_release.rst) repeated the sign-off and the own
-  checks at commit 0c771cf, with the proof of survivor 14.
+- The project's own checks: the floorplan check (no listed miss), the scan
+  shift simulation through every chain, the four-state simulation after
+  reset, the clock check with the SRAM clock-arrival and hold table,
+  TopMetal2 spacing beside wide lines, supply current density, the stricter
+  antenna deck (``make check-antenna``, no marker) and the survivor proofs
+  (``make check-survivors``).
+- ``make streaming-power`` on the r32 layout.
+- ``make handoff``, ``make handoff-check`` and ``make check-trials`` on the
+  r32 layout, the clock report and the latency report.
+- Earlier, on r25's layout in the core of the RTL freeze: release runs r25,
+  r27, r30 and r31 (runs/r25_release.rst to runs/r31_release.rst), the
+  last three on the same layout rebuilt byte for byte, with the same
+  sign-off result.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
 
@@ -144,8 +144,9 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- A second fresh clone was built to the GDS (run r26) and gave r25's
-  databases byte for byte, but ran no sign-off of its own.
+- No second fresh clone was built of r32's commit. For r25's layout, a
+  second clone (run r26) and three release runs gave the same databases
+  byte for byte.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
   RTL, within their scopes, and the proof of 14 from a start with no
@@ -154,19 +155,20 @@ What was not checked
   off their pins. The cause was read in the placer's public source, not in
   the installed build's. A workaround was tried at placement only (run
   r28) and not taken into the flow (README).
-- Streaming power, the clock report and the latency report were not made
-  again in r27, r30 or r31, whose layout is r25's.
+- The clock stage's later mean flop arrival in r32, which takes 0.12 ns
+  of the insertion margin, was not traced beyond the tree builder's tree.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These stand in the README with their figures: the narrow window of the
-divider's clock (0.17 ns on sign-off's port skew in r25), the divider left
-out of the core skew, the larger clock tree above the gates (6.9 mW of the
-clock network's 9.4 mW), the small share of the streaming saving that the
-gates themselves give, the clock-pin slew of 115 ps against 150 ps where a
-small gate's registers lie far apart, the MAC gates' three clocks into DP_RESET,
-and the others that release 1.1 listed.
+divider's clock (0.26 ns for out_clk at its pad input and 0.25 ns on
+sign-off's port skew in r32), the divider left out of the core skew, the
+larger clock tree above the gates (7.2 mW of the clock network's 9.7 mW),
+the small share of the streaming saving that the gates themselves give,
+the clock-pin slew of 145.8 ps against 150 ps at a leaf that stands on the
+far side of TRAIN from its registers, the MAC gates' three clocks into
+DP_RESET, and the others that release 1.1 listed.
 
 Release 1.1
 -----------

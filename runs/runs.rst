@@ -41,6 +41,7 @@ r28  33f7b64  placement trial      -0.17   -0.29   not run  n/a       n/a       
 r29  24f472e  current density      n/a     n/a     n/a      n/a       n/a           1.04 mm2   r29_current_density.rst
 r30  8acfe2d  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r30_release.rst
 r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r31_release.rst
+r32  204bc46  release, FAIL        +0.374  0       +0.033   0         0             1.04 mm2   r32_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -94,6 +95,10 @@ from an empty folder of the commit that adds the survivor proofs to ``make
 release``; it rebuilt r25's databases byte for byte and ended as r27.
 r31 judges r30's clone again at the commit that adds the proof of mutant
 survivor 14, with the same result.
+r32 lowers the core by seven rows in the same die, so that release 1.2's
+netlist starts at 52% of it, and is the release run of that commit from an
+empty folder; it ends as r31, with the floorplan check now passing the
+starting utilization.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
@@ -104,6 +109,7 @@ and later runs were held to r14's until r19 renewed the file from its own
 layout (power 42.3 mW, synthesized cells 51,295, setup +0.232 ns, hold
 +0.0642 ns), and r23 renewed it again from its own (power 37.9 mW, cell
 area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns), and r25 from its own
-(wire length 2.650 m, setup +0.250 ns, hold +0.0319 ns). In r08, r09 and r10 the second clone,
+(wire length 2.650 m, setup +0.250 ns, hold +0.0319 ns), and r32 from its
+own (core 2.826 mm2, setup +0.374 ns, hold +0.0330 ns, power 38.17 mW). In r08, r09 and r10 the second clone,
 rebuilt in another folder, gave byte-identical routed and final databases,
 and so did r11 and r12 at 7 and 8 threads.

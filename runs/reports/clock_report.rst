@@ -1,10 +1,10 @@
-.. Written by tests/checks/clocks.py (make clock-report) from run r25, commit dd58b77.
+.. Written by tests/checks/clocks.py (make clock-report) from run r32, commit 204bc46.
 
 =====================
-Clock report, run r25
+Clock report, run r32
 =====================
 
-This report was written by tests/checks/clocks.py from the final database of run r25 (commit dd58b77,
+This report was written by tests/checks/clocks.py from the final database of run r32 (commit 204bc46,
 6_final.odb) and the parasitics of its sign-off run (fast_1p32V_m40C.spef, slow_1p08V_125C.spef). OpenROAD
 26Q2 timed each mode with constraints/func.sdc or constraints/scan_capture.sdc, one corner a session, at the
 slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the constraints' 5% derate. Regenerate
@@ -37,26 +37,26 @@ arrival at the pad pin of the port, after the output pad into 10 pF.
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 Mode          Corner  Clock     From               Sinks           Earliest (ns)  Insertion (ns)  Skew (ns)  Worst pin slew (ns)
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
-func          slow    clk       clk pad            6873 (15 SRAM)  2.586          3.050           0.464      0.187
-func          slow    adc_clk   adc_clk pad        145             1.057          1.078           0.021      0.038
-func          slow    spi_sclk  spi_sclk pad       50              0.985          0.992           0.007      0.039
-func          slow    clk_div2  clk pad, divider   10              2.914          2.915           0.001      0.031
-func          slow    out_clk   clk pad, divider   port            7.745          7.745           n/a        3.749
-func          fast    clk       clk pad            6873 (15 SRAM)  1.125          1.348           0.224      0.077
-func          fast    adc_clk   adc_clk pad        145             0.435          0.454           0.018      0.017
-func          fast    spi_sclk  spi_sclk pad       50              0.400          0.407           0.007      0.017
-func          fast    clk_div2  clk pad, divider   10              1.257          1.258           0.001      0.013
-func          fast    out_clk   clk pad, divider   port            3.294          3.294           n/a        1.730
-scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.586          3.050           0.464      0.187
-scan_capture  slow    adc_clk   clk pad, test mux  145             2.781          2.803           0.021      0.038
-scan_capture  slow    spi_sclk  clk pad, test mux  50              2.748          2.755           0.007      0.039
-scan_capture  slow    clk_div2  clk pad, test mux  10              2.999          3.000           0.001      0.031
-scan_capture  slow    out_clk   clk pad, divider   port            7.745          7.745           n/a        3.749
-scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.125          1.348           0.224      0.077
-scan_capture  fast    adc_clk   clk pad, test mux  145             1.219          1.237           0.018      0.017
-scan_capture  fast    spi_sclk  clk pad, test mux  50              1.200          1.206           0.007      0.017
-scan_capture  fast    clk_div2  clk pad, test mux  10              1.302          1.303           0.001      0.013
-scan_capture  fast    out_clk   clk pad, divider   port            3.294          3.294           n/a        1.730
+func          slow    clk       clk pad            6873 (15 SRAM)  2.679          3.174           0.495      0.231
+func          slow    adc_clk   adc_clk pad        145             1.104          1.135           0.031      0.042
+func          slow    spi_sclk  spi_sclk pad       50              1.090          1.100           0.010      0.040
+func          slow    clk_div2  clk pad, divider   10              3.047          3.050           0.003      0.033
+func          slow    out_clk   clk pad, divider   port            8.009          8.009           n/a        3.749
+func          fast    clk       clk pad            6873 (15 SRAM)  1.160          1.374           0.214      0.097
+func          fast    adc_clk   adc_clk pad        145             0.450          0.470           0.020      0.018
+func          fast    spi_sclk  spi_sclk pad       50              0.440          0.448           0.009      0.018
+func          fast    clk_div2  clk pad, divider   10              1.307          1.309           0.002      0.015
+func          fast    out_clk   clk pad, divider   port            3.383          3.383           n/a        1.731
+scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.679          3.174           0.495      0.231
+scan_capture  slow    adc_clk   clk pad, test mux  145             2.799          2.830           0.031      0.042
+scan_capture  slow    spi_sclk  clk pad, test mux  50              2.793          2.803           0.010      0.040
+scan_capture  slow    clk_div2  clk pad, test mux  10              3.054          3.058           0.003      0.033
+scan_capture  slow    out_clk   clk pad, divider   port            8.009          8.009           n/a        3.749
+scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.160          1.374           0.214      0.097
+scan_capture  fast    adc_clk   clk pad, test mux  145             1.218          1.238           0.020      0.018
+scan_capture  fast    spi_sclk  clk pad, test mux  50              1.218          1.227           0.009      0.018
+scan_capture  fast    clk_div2  clk pad, test mux  10              1.323          1.324           0.002      0.015
+scan_capture  fast    out_clk   clk pad, divider   port            3.383          3.383           n/a        1.731
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 
 Divided clock
@@ -68,10 +68,10 @@ largest difference between one of them and a clk register that launches into its
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 Mode          Corner  Divider flop (ns)  Registers on   Registers (ns)  Launching registers (ns)  Skew (ns)  out_clk at pad input (ns)  out_clk at port (ns)
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
-func          slow    1.873              clk_div2 fall  2.914 to 2.915  10, 2.882 to 3.044        0.130      3.025                      7.745
-func          fast    0.824              clk_div2 fall  1.257 to 1.258  10, 1.286 to 1.348        0.090      1.301                      3.294
-scan_capture  slow    1.873              clk rise       2.999 to 3.000  10, 2.882 to 3.044        0.118      3.025                      7.745
-scan_capture  fast    0.824              clk rise       1.302 to 1.303  10, 1.286 to 1.348        0.046      1.301                      3.294
+func          slow    2.025              clk_div2 fall  3.047 to 3.050  10, 2.950 to 3.079        0.097      3.240                      8.009
+func          fast    0.879              clk_div2 fall  1.307 to 1.309  10, 1.310 to 1.363        0.056      1.377                      3.383
+scan_capture  slow    2.025              clk rise       3.054 to 3.058  10, 2.950 to 3.079        0.105      3.240                      8.009
+scan_capture  fast    0.879              clk rise       1.323 to 1.324  10, 1.310 to 1.363        0.040      1.377                      3.383
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 
 Hold cells
@@ -85,11 +85,11 @@ one at out_clk moves margin between setup and hold at the host.
 =============================  =====  ==========  ==================
 Cells                          Count  Area (um2)  Share of cell area
 =============================  =====  ==========  ==================
-hold\* from repair_timing      532    8716        0.84%
-\*_delay from the clock stage  63     1027        0.10%
+hold\* from repair_timing      596    9790        0.94%
+\*_delay from the clock stage  66     1076        0.10%
 other delay cells              0      0           0.00%
-all hold cells                 595    9743        0.94%
-standard cells                        1036422     100%
+all hold cells                 662    10866       1.05%
+standard cells                        1038590     100%
 =============================  =====  ==========  ==================
 
 SRAM boundaries
@@ -102,32 +102,32 @@ and hold at the fast corner.
 
 Setup slack at the slow corner, parasitics extracted slow_1p08V_125C.spef:
 
-======  ===============  =============================  ==========================  ==============  ===========================  ======================
-SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)   DOUT capture: n, clock (ns)  Setup out (ns)
-======  ===============  =============================  ==========================  ==============  ===========================  ======================
-L3      2.623 to 2.624   23, 2.811 to 2.942             33, 2.914 to 3.042          +2.819 (B_MEN)  32, 2.932 to 3.018           +1.536 (ram_word[5])
-L4      2.635 to 2.636   24, 2.811 to 2.961             33, 2.914 to 2.989          +2.792 (B_MEN)  32, 2.923 to 2.980           +1.513 (ram_word[31])
-L5      2.606 to 2.608   25, 2.811 to 2.961             33, 2.914 to 3.030          +2.470 (B_MEN)  32, 2.932 to 3.014           +1.548 (ram_word[29])
-HIST    2.586 to 2.642   25, 2.811 to 2.957             33, 2.846 to 2.955          +1.885 (B_MEN)  32, 2.906 to 2.950           +1.485 (hist_data[14])
-TAPE    2.628 to 2.629   25, 2.664 to 2.956             65, 2.887 to 2.994          +1.345 (B_MEN)  32, 2.887 to 2.984           +1.569 (tap_even[2])
-TAPO    2.681 to 2.683   25, 2.664 to 2.956             67, 2.811 to 3.048          +1.821 (B_MEN)  32, 2.836 to 2.999           +1.424 (tap_odd[9])
-OUTBUF  2.670 to 2.670   9, 2.993 to 3.001              9, 2.986 to 2.995           +5.686 (A_MEN)  9, 2.691 to 3.044            +1.397 (read_word[8])
-TRAIN   2.634            10, 2.816 to 2.931             16, 2.941 to 3.042          +5.691 (A_WEN)  16, 2.887 to 2.950           +1.751 (train_word[1])
-======  ===============  =============================  ==========================  ==============  ===========================  ======================
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
+SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)       DOUT capture: n, clock (ns)  Setup out (ns)
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
+L3      2.718            23, 2.911 to 3.031             33, 3.027 to 3.113          +2.890 (B_ADDR[2])  32, 2.997 to 3.122           +1.496 (ram_word[2])
+L4      2.730 to 2.732   24, 3.021 to 3.059             33, 2.992 to 3.027          +2.848 (B_ADDR[2])  32, 2.973 to 3.021           +1.458 (ram_word[29])
+L5      2.718 to 2.720   25, 2.927 to 3.047             33, 3.007 to 3.046          +3.000 (B_ADDR[2])  32, 2.959 to 3.078           +1.462 (ram_word[31])
+HIST    2.679 to 2.776   25, 2.962 to 3.066             33, 2.943 to 3.073          +2.899 (B_ADDR[2])  32, 2.995 to 3.039           +1.435 (hist_data[30])
+TAPE    2.683 to 2.685   25, 2.986 to 3.085             65, 2.919 to 3.066          +1.972 (B_ADDR[1])  32, 2.919 to 3.060           +1.520 (tap_even[12])
+TAPO    2.721 to 2.745   25, 2.986 to 3.085             67, 2.981 to 3.101          +1.626 (B_DIN[28])  32, 3.006 to 3.079           +1.573 (tap_odd[27])
+OUTBUF  2.740 to 2.740   9, 2.978 to 2.989              9, 2.950 to 3.079           +5.742 (A_MEN)      9, 2.970 to 3.067            +1.585 (read_word[1])
+TRAIN   2.711            10, 2.897 to 3.029             16, 3.050 to 3.088          +5.556 (A_WEN)      16, 3.074 to 3.092           +1.840 (train_word[4])
+======  ===============  =============================  ==========================  ==================  ===========================  ======================
 
 Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
 
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Hold in (ns)        DOUT capture: n, clock (ns)  Hold out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
-L3      1.173            23, 1.246 to 1.304             33, 1.291 to 1.309          +0.071 (B_ADDR[0])  32, 1.271 to 1.297           +1.646 (ram_word[15])
-L4      1.183            24, 1.246 to 1.318             33, 1.286 to 1.291          +0.088 (B_ADDR[2])  32, 1.268 to 1.286           +1.667 (ram_word[17])
-L5      1.163 to 1.163   25, 1.246 to 1.308             33, 1.291 to 1.308          +0.073 (B_ADDR[0])  32, 1.272 to 1.303           +1.632 (ram_word[18])
-HIST    1.125 to 1.176   25, 1.246 to 1.306             33, 1.249 to 1.291          +0.101 (B_DIN[31])  32, 1.253 to 1.283           +1.667 (hist_data[30])
-TAPE    1.143            25, 1.188 to 1.304             65, 1.259 to 1.298          +0.107 (B_DIN[20])  32, 1.259 to 1.290           +1.666 (tap_even[23])
-TAPO    1.175            25, 1.188 to 1.304             67, 1.231 to 1.315          +0.032 (B_DIN[1])   32, 1.231 to 1.295           +1.671 (tap_odd[21])
-OUTBUF  1.194            9, 1.329 to 1.333              9, 1.324 to 1.332           +0.103 (A_DIN[6])   9, 1.200 to 1.348            +1.675 (read_word[0])
-TRAIN   1.175            10, 1.253 to 1.302             16, 1.265 to 1.317          +0.094 (A_DIN[1])   16, 1.258 to 1.278           +1.592 (train_word[15])
+L3      1.214            23, 1.288 to 1.345             33, 1.318 to 1.345          +0.077 (B_ADDR[0])  32, 1.293 to 1.340           +1.641 (ram_word[20])
+L4      1.223            24, 1.334 to 1.360             33, 1.294 to 1.345          +0.076 (B_DIN[3])   32, 1.286 to 1.306           +1.683 (ram_word[16])
+L5      1.214 to 1.214   25, 1.301 to 1.353             33, 1.293 to 1.345          +0.078 (B_DIN[3])   32, 1.286 to 1.328           +1.654 (ram_word[19])
+HIST    1.160 to 1.244   25, 1.290 to 1.345             33, 1.270 to 1.345          +0.138 (B_DIN[31])  32, 1.291 to 1.303           +1.706 (hist_data[15])
+TAPE    1.165            25, 1.288 to 1.364             65, 1.272 to 1.345          +0.033 (B_DIN[31])  32, 1.272 to 1.319           +1.665 (tap_even[0])
+TAPO    1.176 to 1.179   25, 1.288 to 1.364             67, 1.275 to 1.345          +0.056 (A_ADDR[2])  32, 1.290 to 1.323           +1.662 (tap_odd[21])
+OUTBUF  1.229            9, 1.325 to 1.330              9, 1.310 to 1.363           +0.106 (A_DIN[8])   9, 1.322 to 1.359            +1.701 (read_word[7])
+TRAIN   1.217            10, 1.295 to 1.350             16, 1.308 to 1.339          +0.107 (A_DIN[1])   16, 1.321 to 1.327           +1.586 (train_word[11])
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 
 Not covered
