@@ -157,6 +157,9 @@ What was not checked
   r28) and not taken into the flow (README).
 - The clock stage's later mean flop arrival in r32, which takes 0.12 ns
   of the insertion margin, was not traced beyond the tree builder's tree.
+- Run r33 moved the far leaves back to their registers and took the worst
+  clock-pin slew to 120.0 ps, judged by sign-off's timing and clock checks
+  only. Release 1.2 does not contain that change.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

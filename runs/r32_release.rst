@@ -134,4 +134,7 @@ Not run
 -------
 
 No second clone was built within this run, so the byte-for-byte repeat of
-r25 in r26, r27 and r30 is not shown for this layout.
+r25 in r26, r27 and r30 is not shown for this layout. After the run,
+``.ci/run`` in a fresh clone of the documented head (f558aca), beside a
+copy of the lock and with an empty HOME, passed all 8 steps in 15 min 46 s.
+Run r33 tried moving the far leaves back to their registers.

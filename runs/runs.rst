@@ -42,6 +42,7 @@ r29  24f472e  current density      n/a     n/a     n/a      n/a       n/a       
 r30  8acfe2d  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r30_release.rst
 r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r31_release.rst
 r32  204bc46  release, FAIL        +0.374  0       +0.033   0         0             1.04 mm2   r32_release.rst
+r33  204bc46  GDS, clock trial      +0.446  0       +0.031   0         not run       1.04 mm2   r33_leaf_trial.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -98,7 +99,10 @@ survivor 14, with the same result.
 r32 lowers the core by seven rows in the same die, so that release 1.2's
 netlist starts at 52% of it, and is the release run of that commit from an
 empty folder; it ends as r31, with the floorplan check now passing the
-starting utilization.
+starting utilization. r33 is a trial of the clock stage on r32's placed
+database that moves 20 leaf buffers back to their registers, built to the
+GDS and judged by sign-off's timing and clock checks only; its row gives
+those checks' figures, and the flow kept its stage as it was.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

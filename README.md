@@ -407,8 +407,12 @@ Weaknesses found and not yet answered:
   from 1079 to 1200 um), so the leaf's wire runs round the macro. The clock
   stage does not move a leaf that legalization has pushed out of a macro's
   halo back towards its registers. In r25 the worst was a leaf below the
-  equalizer's filter gate, whose 21 registers lie up to 434 um apart. A
-  larger leaf, or a leaf moved back to its registers, was not tried.
+  equalizer's filter gate, whose 21 registers lie up to 434 um apart. Run
+  r33 moved the 20 leaves that stood over 50 um outside their registers'
+  box back to the box's centre, on r32's placed database, and gave a worst
+  slew of 120.0 ps after routing with setup +0.448 ns and hold +0.0313 ns,
+  but it ran no DRC, LVS or other sign-off check and no release run, so the
+  flow does not take it yet.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
