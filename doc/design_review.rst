@@ -15,7 +15,8 @@ were reviewed in the same way, from the specification with its gate table
 and release 1.1's clock report, before their trial clock stage, and gave G1
 to G8. The lower core of release 1.2, which takes the starting utilization
 back to 52% in the same die, was reviewed in the same way on its placement
-and clock stages, and gave O1 and O2. Every fix below is part of the
+and clock stages, and gave O1 and O2, and its release run r32 one more
+(O3). Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -411,3 +412,14 @@ specification, and the table names the test or run that shows it holds.
      - The specification's floorplan section, the README and the check give
        the same core (296 rows at 390.24, 442.26 um) in the same commit.
      - ``make check-floorplan``, which fails on any other core.
+   * - O3
+     - On the lower core a leaf buffer of the equalizer's tap update stands
+       south of TRAIN while its five registers lie north of it, because
+       legalization took it out of the macro's halo to the nearest row.
+       Its registers see 145.8 ps of clock slew at the typical corner,
+       against sign-off's 150 ps, where r25's worst was 114.6 ps.
+     - minor
+     - None yet. Every clock pin stays within the limit. Trial r33 moves
+       each leaf that stands over 50 um outside its registers' box back to
+       the box's centre and gives 120.0 ps, but it has had no full sign-off.
+     - Sign-off's clock slew items in r32; run r33.
