@@ -144,9 +144,8 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- No second fresh clone was built of r32's commit. For r25's layout, a
-  second clone (run r26) and three release runs gave the same databases
-  byte for byte.
+- A second fresh clone (run r34) built r32's databases byte for byte and
+  a GDS equal by strmcmp, but ran no sign-off of its own.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
   RTL, within their scopes, and the proof of 14 from a start with no

@@ -133,8 +133,12 @@ limit.
 Not run
 -------
 
-No second clone was built within this run, so the byte-for-byte repeat of
-r25 in r26, r27 and r30 is not shown for this layout. After the run,
+No second clone was built within this run. Afterwards, run r34 cloned the
+head (1d7fa7a, whose stage inputs equal 704870f's) into another empty
+folder beside its own copy of the lock and ran ``make final THREADS=8``:
+every database from the floorplan to 6_final.odb and the DEF equal r32's
+byte for byte, and the GDS equals r32's by strmcmp. r34 ran no sign-off of
+its own. After the run,
 ``.ci/run`` in a fresh clone of the documented head (f558aca), beside a
 copy of the lock and with an empty HOME, passed all 8 steps in 15 min 46 s.
 Run r33 tried moving the far leaves back to their registers.

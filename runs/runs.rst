@@ -43,6 +43,7 @@ r30  8acfe2d  release, FAIL        +0.250  0       +0.032   0         0         
 r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r31_release.rst
 r32  204bc46  release, FAIL        +0.374  0       +0.033   0         0             1.04 mm2   r32_release.rst
 r33  204bc46  GDS, clock trial      +0.446  0       +0.031   0         not run       1.04 mm2   r33_leaf_trial.rst
+r34  1d7fa7a  GDS, other clone      +0.374  0       +0.033   0         not run       1.04 mm2   r32_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -102,7 +103,9 @@ empty folder; it ends as r31, with the floorplan check now passing the
 starting utilization. r33 is a trial of the clock stage on r32's placed
 database that moves 20 leaf buffers back to their registers, built to the
 GDS and judged by sign-off's timing and clock checks only; its row gives
-those checks' figures, and the flow kept its stage as it was.
+those checks' figures, and the flow kept its stage as it was. r34 is a
+second fresh clone built to the GDS, with r32's databases byte for byte;
+its row gives r32's sign-off figures.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

@@ -239,8 +239,8 @@ Closed:
   byte, and a GDS that differs only in its time stamps (strmcmp equal).
   Release 1.1 showed the same (runs r08 to r16). Run r24, a second fresh
   clone built to the GDS beside r23's at 8 threads, gave every database
-  and the DEF of r23 byte for byte and a GDS equal by strmcmp, and run
-  r26 did the same for r25's build.
+  and the DEF of r23 byte for byte and a GDS equal by strmcmp, run r26 did
+  the same for r25's build, and run r34 for r32's.
 - The clock stage balances the tree through the gates (run r18): core skew
   0.495 ns, insertion 3.174 ns, clk_div2 registers 3.050 ns and out_clk at
   its pad input 3.240 ns at the slow corner in r32.
