@@ -329,6 +329,68 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -of_object
 global_connect
 detailed_placement
 
+# Move each leaf buffer that stands far outside its registers' box back to
+# the box's centre, and legalize again. The tree builder can put a leaf
+# inside a macro's halo, and legalization then takes it to the nearest row,
+# which can lie on the macro's far side. In run r32 a buf_4 stood 170 um
+# south of TRAIN while its five registers lay north of it, which gave the
+# worst clock-pin slew and made its gate one of the latest.
+set leaf_reach 50.0
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set registers_only [expr {[llength $loads] > 0}]
+  foreach load $loads {
+    if {[regexp {^sg13g2_(buf|inv|mux|slgcp|dly)} [[[$load getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} {
+    continue
+  }
+
+  # Measure the leaf's distance outside its registers' box
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  lassign [[$inst findITerm X] getAvgXY] found leaf_x leaf_y
+  set outside [expr {max($x0 - $leaf_x, 0, $leaf_x - $x1) + max($y0 - $leaf_y, 0, $leaf_y - $y1)}]
+  if {$outside <= $leaf_reach * $dbu} {
+    continue
+  }
+
+  # Centre the leaf on its registers
+  set master [$inst getMaster]
+  $inst setLocation [expr {($x0 + $x1 - [$master getWidth]) / 2}] [expr {($y0 + $y1 - [$master getHeight]) / 2}]
+  $inst setPlacementStatus PLACED
+  incr moved_leaves
+  utl::info FLW 134 [format "Leaf %s moved to its %d registers from %.0f um outside their box." \
+    [$inst getName] [llength $loads] [expr {$outside / double($dbu)}]]
+}
+if {$moved_leaves > 0} {
+  detailed_placement
+}
+
 # Time with the propagated clocks from here on
 set ::clock_tree_built 1
 read_constraints
