@@ -460,7 +460,10 @@ the 84 of the RTL). The tree builder then takes the gates as sinks. Below
 each gate one buf_8 drives the leaf buffers, each a buf_4 with at most 8
 registers, and the ungated registers' clusters have buf_4 leaves too; the
 tree builder's own choice for these leaves, the buf_16, took 18 mW while
-the chip streamed in run r19 (run r22). The mean
+the chip streamed in run r19 (run r22). Legalization can take a leaf that
+the tree builder put inside a macro's halo to a row on the macro's far side,
+so a leaf that stands more than 50 um outside its registers' box is moved
+back to the box's centre and the buffers are legalized again (run r33). The mean
 flop arrival is set at the tenth latest gate's registers; the gates later
 than that take their clock one level higher up their branch through a tap
 buffer of their own, and delay buffers ahead of every other gate bring its

@@ -491,9 +491,53 @@ proc check_design_state {path} {
   utl::error FLW 117 "ECO edit: [dict size $only_wanted] lines of the design state differ from the edit session's ($path)."
 }
 
+# List the gate pins whose cumulative antenna ratio on some layer exceeds
+# the given share of its limit, from check_antennas' report of every net.
+# OpenROAD's checker credits a driver whose diffusion joins only through a
+# higher metal and leaves out some via area, so in run r35 it read 199.5
+# and 177.1 of 200 on two nets that the stricter copy of the kit's deck
+# marked at 200.7 and 213.0. A diode beside each such pin holds both.
+# Clock nets are left out, so that no diode loads the balanced tree.
+proc antenna_near_pins {share} {
+  global build_dir
+  set report [file join $build_dir eco_antenna.rpt]
+  check_antennas -verbose -report_file $report
+  set found [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Net: (\S+)} $line - net]} {
+      set clock [expr {[[ord::get_db_block] findNet $net] ne "NULL"
+        && [[[ord::get_db_block] findNet $net] getSigType] eq "CLOCK"}]
+      continue
+    }
+    if {[regexp {^Pin: +(\S+)} $line - pin]} {
+      set ratio ""
+      continue
+    }
+    if {[regexp {^Cumulative area ratio: +([0-9.]+)} $line - value]} {
+      set ratio $value
+      continue
+    }
+    if {$ratio ne "" && [regexp {^Required ratio: +([0-9.]+) \(Cumulative area\)} $line - limit]} {
+      if {!$clock && $limit > 0 && $ratio > $share * $limit} {
+        dict set found $pin $net
+      }
+      set ratio ""
+    }
+  }
+  close $file
+  file delete $report
+  return $found
+}
+
 # Time the extracted wires, and pass the database on or make the edits
 proc round_zero {} {
   global block setup_margin hold_margin hold_floor build_dir next_edits
+
+  # Read the antenna ratios before extraction rewrites the wires
+  set antenna_pins [antenna_near_pins 0.8]
+  utl::info FLW 135 "[dict size $antenna_pins] gate pins over 80% of an antenna limit."
   extract_routes 5_route
   report_slack
   report_macro_pins
@@ -550,7 +594,8 @@ proc round_zero {} {
   # every net for it alone cost 9 setup endpoints (-0.07 ns) on the r08 build,
   # which had met setup and hold before.
   set out_clk_long [expr {$out_clk_master eq "sg13g2_dlygate4sd3_1"}]
-  if {$setup_misses + $hold_near + $test_near + $routed_liberty_misses + [llength $divided_loads] + $out_clk_long == 0} {
+  if {$setup_misses + $hold_near + $test_near + $routed_liberty_misses + [llength $divided_loads] + $out_clk_long
+      + [dict size $antenna_pins] == 0} {
     # Pass the routed database on as it was read
     # Date the copies now, since make compares them with the stage's stamp
     foreach suffix {odb png} {
@@ -564,6 +609,20 @@ proc round_zero {} {
   set before [cell_states]
   lock_placed
   global_route -start_incremental
+
+  # Put a diode beside each gate pin found near an antenna limit
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  dict for {pin net_name} $antenna_pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    rewire [$diode findITerm A] [$block findNet $net_name]
+    incr index
+  }
 
   # Delay the scan inputs found above
   foreach name $divided_loads {
@@ -660,6 +719,8 @@ proc edit_round {} {
   set touched [apply_edits $edits]
   check_design_state [file rootname $edits].state
   route_again $touched
+  set near [dict size [antenna_near_pins 0.8]]
+  utl::info FLW 136 "After the routing round: [check_antennas] antenna violations, $near gate pins over 80% of a limit."
 
   # Write the database before extracting, which rewrites the wires
   save_stage 5_eco {Nets/Power Nets/Ground}

@@ -83,7 +83,7 @@ $(ECO_ODB): $(STAMPS)/eco.sha256
 	  test $$round -le 2 || { echo "eco: round $$round asked for, after the last"; exit 1; }; \
 	done
 	@test -s $(ECO_ODB) || { echo "eco: no $(ECO_ODB)"; exit 1; }
-	@grep -h -E "FLW-0004|FLW-009|FLW-0031|FLW-01(0[35]|1[3568])" $(BUILD)/eco.log
+	@grep -h -E "FLW-0004|FLW-009|FLW-0031|FLW-01(0[35]|1[3568]|3[56])" $(BUILD)/eco.log
 	$(call soft_outputs,5_eco,1)
 
 # Fill cells, seal ring, metal fill and the GDS
