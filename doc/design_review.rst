@@ -16,7 +16,7 @@ and release 1.1's clock report, before their trial clock stage, and gave G1
 to G8. The lower core of release 1.2, which takes the starting utilization
 back to 52% in the same die, was reviewed in the same way on its placement
 and clock stages, and gave O1 and O2, and its release run r32 one more
-(O3). Every fix below is part of the
+(O3), whose fix release run r36 takes. Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -419,7 +419,8 @@ specification, and the table names the test or run that shows it holds.
        Its registers see 145.8 ps of clock slew at the typical corner,
        against sign-off's 150 ps, where r25's worst was 114.6 ps.
      - minor
-     - None yet. Every clock pin stays within the limit. Trial r33 moves
-       each leaf that stands over 50 um outside its registers' box back to
-       the box's centre and gives 120.0 ps, but it has had no full sign-off.
-     - Sign-off's clock slew items in r32; run r33.
+     - The clock stage moves each leaf that stands over 50 um outside its
+       registers' box back to the box's centre and legalizes again (trial
+       r33, in the flow from release run r35). The worst clock-pin slew is
+       then 120.0 ps, at register y[2] of the equalizer.
+     - Sign-off's clock slew items in release runs r35 and r36; run r33.

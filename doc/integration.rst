@@ -9,7 +9,7 @@ The host MAC configures it over SPI from the south side. The die measures
 and a seal ring. It goes into the 64-lead QFN of the previous part and keeps
 that board's pinout.
 
-Figures in these notes come from run r32, the layout of release 1.2, unless
+Figures in these notes come from run r36, the layout of release 1.2, unless
 another run is named with them.
 
 Pads and package
@@ -18,7 +18,7 @@ Pads and package
 The table "Pads in ring order" in the Gaura-WPMR pad list gives every pad
 with its side, position, instance, kit cell, signal or supply, direction,
 drive or supply domain and bond pad centre. It is written from the final
-database of run r32. Positions count from the north end of the west and east
+database of run r36. Positions count from the north end of the west and east
 sides and from the west end of the south and north sides, and the package
 keeps the same sides and order.
 
@@ -88,7 +88,7 @@ Port timing
 Every window is taken at the pads, against the named clock at its own pad, in
 functional mode, and every output drives a board load of 10 pF. The slack is
 the worst over the ports of a row in run r06, from the sign-off slack check at
-the corner named. In r32 the soft outputs read setup +0.445 ns at the slow
+the corner named. In r36 the soft outputs read setup +0.446 ns at the slow
 corner and +0.879 ns at the fast corner, and their hold is over +5.7 ns at
 the slow corner.
 
@@ -99,7 +99,7 @@ adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +
 adc_ovr                                    to 12.0 ns after an edge, so  hold met at every corner
                                            setup is 18.0 ns and hold
                                            2.0 ns
-out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  r32: setup +0.445 ns (slow),
+out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  r36: setup +0.446 ns (slow),
 out_valid,                                 1.0 ns after each edge        hold over +5.7 ns (slow)
 out_sos
 spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.12 ns (slow),
@@ -111,13 +111,13 @@ spi_miso           spi_sclk rising edge    stable from 45 ns before to   setup +
 =================  ======================  ============================  ===========================
 
 The front end holds its data for only 2.0 ns, so adc_clk must reach the
-capture flops within that time. In r32 it arrives there 1.10 to 1.14 ns
-after the adc_clk pad at the slow corner and 0.45 to 0.47 ns after it at the
+capture flops within that time. In r36 it arrives there 1.05 to 1.08 ns
+after the adc_clk pad at the slow corner and 0.43 to 0.45 ns after it at the
 fast corner.
 
 The soft values change on the falling edge of out_clk, and the host samples
 them on the rising edge. The specification's budget leaves about 0.3 ns of
-setup margin at the host, and r32 has 0.445 ns. The output pads' own Liberty
+setup margin at the host, and r36 has 0.446 ns. The output pads' own Liberty
 limit is 2.1 pF at the slow corner, while their delay tables reach 15 pF, so
 keep the load on each output, trace and receiver together, at or below 15 pF.
 
@@ -193,7 +193,7 @@ last sample of a symbol, one adc_clk period after the edge that captured it at
 the pads, to the out_clk rising edge at which the host takes subchannel 31 of
 that symbol. It is constant and the same after every restart by DP_RESET or
 CAP_RESET, and a new rst_n can move it by one clk period. The specification
-bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r32
+bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r36
 measured 350.73 clk periods with no spread, and the latency report gives the
 figure of every restart and where the clock periods go.
 
@@ -213,15 +213,15 @@ bank while it waits; while it streams, most of its saving comes from the
 clock tree's smaller leaf buffers.
 
 ==========================  ============  ============  ============  ============
-Power                       r32 workload  r32 stream    r15 workload  r15 stream
+Power                       r36 workload  r36 stream    r15 workload  r15 stream
                             (1.2)         (1.2)         (1.1)         (1.1)
 ==========================  ============  ============  ============  ============
-Clock network               9.7 mW        18.3 mW       36.3 mW       33.4 mW
+Clock network               9.8 mW        18.4 mW       36.3 mW       33.4 mW
 Sequential cells            9.0 mW        36.4 mW       38.2 mW       43.4 mW
 Combinational cells         5.6 mW        30.4 mW       5.7 mW        31.1 mW
 SRAMs                       1.0 mW        28.0 mW       1.0 mW        28.1 mW
 Pads                        12.8 mW       34.4 mW       13.2 mW       36.2 mW
-Total                       38.2 mW       147.4 mW      94.3 mW       172.3 mW
+Total                       38.2 mW       147.5 mW      94.3 mW       172.3 mW
 ==========================  ============  ============  ============  ============
 
 The r15 streaming figures are from run r20. Leakage is 0.014 mW of the
@@ -230,15 +230,15 @@ The static IR drop analysis takes the core's share (the total less the
 pads) at 1.2 V, fed from the supply pads.
 
 ==========  ================  ================  ============================
-Rail        IR drop, r32      Streaming, r32    Limit
+Rail        IR drop, r36      Streaming, r36    Limit
 ==========  ================  ================  ============================
-VDD         0.12% (1.46 mV)   0.33% (3.99 mV)   3%, the specification's
-VSS         0.10% (1.17 mV)   0.35% (4.21 mV)   3%, the specification's
+VDD         0.12% (1.43 mV)   0.33% (3.96 mV)   3%, the specification's
+VSS         0.10% (1.15 mV)   0.35% (4.22 mV)   3%, the specification's
 ==========  ================  ================  ============================
 
-The highest current density in the grid is 17.1% of the technology limit
+The highest current density in the grid is 16.6% of the technology limit
 at the workload (VDD on Metal1) and 34.1% while streaming (VSS on Metal5),
-on r32's layout with each wire segment's current taken on its own shape
+on r36's layout with each wire segment's current taken on its own shape
 (the check of run r29).
 
 Test modes

@@ -8,11 +8,13 @@ Release 1.2 is release 1.1 with clock gates on its register banks and clock
 leaves sized to their loads, for power. Function, ports, pinout, the frozen
 die and the specification's targets are those of release 1.1, and the core
 is seven rows lower, so that the smaller netlist starts at 52% of it. It is
-not signed off: its release run r32 (commit 204bc46, built from an empty
-folder at 704870f) ended in SIGNOFF FAIL on the mutant bar over all modules,
+not signed off: its release run r36 (commit 04a18ed, built from an empty
+folder at 1cf30b9) ended in SIGNOFF FAIL on the mutant bar over all modules,
 25 of 30 against 26, with the other 29 checks and every own check passing.
 Release 1.1 at commit f2cd68c remains the signed-off release. Its earlier
-release runs, r19 (commit d7d3bfe, before the leaf change), r23 (commit
+release runs, r35 (commit dab0f9f, with the leaf move but before the ECO
+stage's antenna diodes, where the stricter antenna deck marked two nets),
+r32 (commit 204bc46, before the leaf move), r19 (commit d7d3bfe, before the leaf change), r23 (commit
 68b75c0, before the tie cells were moved) and r25 (commit dd58b77, in the
 core of the RTL freeze, at 50.8%), ended the same way, and so did r27, r30
 and r31 (commits bfaf666, 8acfe2d and 0c771cf), which rebuilt r25's layout
@@ -84,37 +86,45 @@ Changes since release 1.1
   52.0% where the core of the RTL freeze gave 50.8%. The specification's
   floorplan section derives it, and the floorplan check holds the layout to
   it. The divider's branch takes one buffer more, and the worst clock-pin
-  slew rose to 145.8 ps (see Known weaknesses).
+  slew rose to 145.8 ps.
+- From run r35: the clock stage moves each leaf buffer that stands over
+  50 um outside its registers' box back to the box's centre, as trial r33
+  did. The worst clock-pin slew is 120.0 ps at the typical corner, against
+  145.8 ps in r32 and sign-off's 150 ps.
+- From run r36: the ECO stage puts a diode beside each gate pin that
+  OpenROAD's antenna check reads over 80% of a limit, clock nets left out
+  (53 in r36), because in r35 the stricter antenna deck marked two nets
+  (200.7 and 213.0 against 200) that OpenROAD's check passes.
 
 ================================  ===================  ===================
-Figure                            Release 1.1 (r15)    Release 1.2 (r32)
+Figure                            Release 1.1 (r15)    Release 1.2 (r36)
 ================================  ===================  ===================
 Starting utilization              52.1%                52.0%
 Power at the workload             94.3 mW              38.2 mW
-Power while streaming             172.3 mW (r20)       147.4 mW
-Clock network                     36.3 mW              9.7 mW
+Power while streaming             172.3 mW (r20)       147.5 mW
+Clock network                     36.3 mW              9.8 mW
 Sequential cells                  38.2 mW              9.0 mW
 Combinational cells               5.7 mW               5.6 mW
 Synthesized cells                 56,052               51,327
-Standard-cell area                1.097 mm²            1.042 mm²
-Setup, slow (internal)            +0.428 ns            +0.374 ns
-Setup, slow (soft outputs)        +0.320 ns            +0.445 ns
-Hold, fast                        +0.0437 ns           +0.0330 ns
-Core skew, slow                   0.454 ns             0.495 ns
+Standard-cell area                1.097 mm²            1.044 mm²
+Setup, slow (internal)            +0.428 ns            +0.442 ns
+Setup, slow (soft outputs)        +0.320 ns            +0.446 ns
+Hold, fast                        +0.0437 ns           +0.0313 ns
+Core skew, slow                   0.454 ns             0.497 ns
 Insertion, slow                   2.934 ns             3.174 ns
-Port skew in scan_shift           0.960 ns             0.950 ns
-Worst clock-pin slew, typical     129 ps               146 ps
+Port skew in scan_shift           0.960 ns             0.952 ns
+Worst clock-pin slew, typical     129 ps               120 ps
 Clock gates                       5                    268
-Clock buffers                     1,358                2,285
-Hold cells                        0.69%                1.05%
+Clock buffers                     1,358                2,308
+Hold cells                        0.69%                1.20%
 Stricter antenna deck             3 nets over 200      none
 ================================  ===================  ===================
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r32 at 8 threads in a fresh clone with an
-empty build folder (runs/r32_release.rst).
+All of the following ran in run r36 at 8 threads in a fresh clone with an
+empty build folder (runs/r36_release.rst).
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of
@@ -126,9 +136,12 @@ empty build folder (runs/r32_release.rst).
   TopMetal2 spacing beside wide lines, supply current density, the stricter
   antenna deck (``make check-antenna``, no marker) and the survivor proofs
   (``make check-survivors``).
-- ``make streaming-power`` on the r32 layout.
+- ``make streaming-power`` on the r36 layout.
 - ``make handoff``, ``make handoff-check`` and ``make check-trials`` on the
-  r32 layout, the clock report and the latency report.
+  r36 layout, the clock report and the latency report.
+- Earlier, release runs r32 (before the leaf move) and r35 (before the
+  antenna diodes), each from an empty build folder, with the same sign-off
+  result. In r35 the stricter antenna deck failed (runs/r35_release.rst).
 - Earlier, on r25's layout in the core of the RTL freeze: release runs r25,
   r27, r30 and r31 (runs/r25_release.rst to runs/r31_release.rst), the
   last three on the same layout rebuilt byte for byte, with the same
@@ -145,7 +158,10 @@ What was not checked
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
 - A second fresh clone (run r34) built r32's databases byte for byte and
-  a GDS equal by strmcmp, but ran no sign-off of its own.
+  a GDS equal by strmcmp, but ran no sign-off of its own. No second clone
+  of r36 was built. r36's databases up to routing equal r35's, and its
+  ECO stage at 6 threads on r35's routed database gave r36's final
+  database.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
   RTL, within their scopes, and the proof of 14 from a start with no
@@ -156,20 +172,19 @@ What was not checked
   r28) and not taken into the flow (README).
 - The clock stage's later mean flop arrival in r32, which takes 0.12 ns
   of the insertion margin, was not traced beyond the tree builder's tree.
-- Run r33 moved the far leaves back to their registers and took the worst
-  clock-pin slew to 120.0 ps, judged by sign-off's timing and clock checks
-  only. Release 1.2 does not contain that change.
+- The ECO stage's 80% antenna margin rests on the two nets of r35. One
+  gate pin in r36 is over 80% again after the ECO stage's routing round,
+  without a diode, and the stricter deck passes it.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These stand in the README with their figures: the narrow window of the
-divider's clock (0.26 ns for out_clk at its pad input and 0.25 ns on
-sign-off's port skew in r32), the divider left out of the core skew, the
-larger clock tree above the gates (7.2 mW of the clock network's 9.7 mW),
+divider's clock (0.25 ns for out_clk at its pad input and 0.25 ns on
+sign-off's port skew in r36), the divider left out of the core skew, the
+larger clock tree above the gates (7.3 mW of the clock network's 9.8 mW),
 the small share of the streaming saving that the gates themselves give,
-the clock-pin slew of 145.8 ps against 150 ps at a leaf that stands on the
-far side of TRAIN from its registers, the MAC gates' three clocks into
+the antenna margin of the ECO stage, the MAC gates' three clocks into
 DP_RESET, and the others that release 1.1 listed.
 
 Release 1.1

@@ -60,6 +60,6 @@ Not run
 -------
 
 The trial ran no DRC, LVS, antenna, IR drop, power, gate-level or
-equivalence check, and no release run. Its change is therefore not in the
-flow. A release run that takes it needs a full build from an empty folder
-and a renewed record, since it moves setup slack by 19%.
+equivalence check, and no release run. Commit e83a748 later put the
+change into the clock stage, and release run r35 built it from an empty
+folder with a renewed record, since it moves setup slack by 19%.

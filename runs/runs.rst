@@ -44,6 +44,8 @@ r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0         
 r32  204bc46  release, FAIL        +0.374  0       +0.033   0         0             1.04 mm2   r32_release.rst
 r33  204bc46  GDS, clock trial      +0.446  0       +0.031   0         not run       1.04 mm2   r33_leaf_trial.rst
 r34  1d7fa7a  GDS, other clone      +0.374  0       +0.033   0         not run       1.04 mm2   r32_release.rst
+r35  dab0f9f  release, FAIL        +0.446  0       +0.031   0         0             1.04 mm2   r35_release.rst
+r36  04a18ed  release, FAIL        +0.442  0       +0.031   0         0             1.04 mm2   r36_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -103,9 +105,14 @@ empty folder; it ends as r31, with the floorplan check now passing the
 starting utilization. r33 is a trial of the clock stage on r32's placed
 database that moves 20 leaf buffers back to their registers, built to the
 GDS and judged by sign-off's timing and clock checks only; its row gives
-those checks' figures, and the flow kept its stage as it was. r34 is a
+those checks' figures, and the flow took the change after it, in r35. r34 is a
 second fresh clone built to the GDS, with r32's databases byte for byte;
-its row gives r32's sign-off figures.
+its row gives r32's sign-off figures. r35 is the release run, from an
+empty folder, of the commit that takes r33's leaf move into the clock
+stage; it ends as r32 on the sign-off command, but the stricter antenna
+deck marks two nets. r36 adds the ECO stage's diodes on the gate pins near
+an antenna limit and is the release run of that commit from an empty
+folder; it ends as r32, with every own check passing.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
@@ -117,6 +124,8 @@ layout (power 42.3 mW, synthesized cells 51,295, setup +0.232 ns, hold
 +0.0642 ns), and r23 renewed it again from its own (power 37.9 mW, cell
 area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns), and r25 from its own
 (wire length 2.650 m, setup +0.250 ns, hold +0.0319 ns), and r32 from its
-own (core 2.826 mm2, setup +0.374 ns, hold +0.0330 ns, power 38.17 mW). In r08, r09 and r10 the second clone,
+own (core 2.826 mm2, setup +0.374 ns, hold +0.0330 ns, power 38.17 mW),
+and r35 and r36 from their own (setup +0.446 and +0.442 ns, hold
++0.0313 ns). In r08, r09 and r10 the second clone,
 rebuilt in another folder, gave byte-identical routed and final databases,
 and so did r11 and r12 at 7 and 8 threads.

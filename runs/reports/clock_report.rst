@@ -1,10 +1,10 @@
-.. Written by tests/checks/clocks.py (make clock-report) from run r32, commit 204bc46.
+.. Written by tests/checks/clocks.py (make clock-report) from run r36, commit 04a18ed.
 
 =====================
-Clock report, run r32
+Clock report, run r36
 =====================
 
-This report was written by tests/checks/clocks.py from the final database of run r32 (commit 204bc46,
+This report was written by tests/checks/clocks.py from the final database of run r36 (commit 04a18ed,
 6_final.odb) and the parasitics of its sign-off run (fast_1p32V_m40C.spef, slow_1p08V_125C.spef). OpenROAD
 26Q2 timed each mode with constraints/func.sdc or constraints/scan_capture.sdc, one corner a session, at the
 slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the constraints' 5% derate. Regenerate
@@ -37,26 +37,26 @@ arrival at the pad pin of the port, after the output pad into 10 pF.
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 Mode          Corner  Clock     From               Sinks           Earliest (ns)  Insertion (ns)  Skew (ns)  Worst pin slew (ns)
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
-func          slow    clk       clk pad            6873 (15 SRAM)  2.679          3.174           0.495      0.231
-func          slow    adc_clk   adc_clk pad        145             1.104          1.135           0.031      0.042
-func          slow    spi_sclk  spi_sclk pad       50              1.090          1.100           0.010      0.040
-func          slow    clk_div2  clk pad, divider   10              3.047          3.050           0.003      0.033
-func          slow    out_clk   clk pad, divider   port            8.009          8.009           n/a        3.749
-func          fast    clk       clk pad            6873 (15 SRAM)  1.160          1.374           0.214      0.097
-func          fast    adc_clk   adc_clk pad        145             0.450          0.470           0.020      0.018
-func          fast    spi_sclk  spi_sclk pad       50              0.440          0.448           0.009      0.018
-func          fast    clk_div2  clk pad, divider   10              1.307          1.309           0.002      0.015
-func          fast    out_clk   clk pad, divider   port            3.383          3.383           n/a        1.731
-scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.679          3.174           0.495      0.231
-scan_capture  slow    adc_clk   clk pad, test mux  145             2.799          2.830           0.031      0.042
-scan_capture  slow    spi_sclk  clk pad, test mux  50              2.793          2.803           0.010      0.040
-scan_capture  slow    clk_div2  clk pad, test mux  10              3.054          3.058           0.003      0.033
-scan_capture  slow    out_clk   clk pad, divider   port            8.009          8.009           n/a        3.749
-scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.160          1.374           0.214      0.097
-scan_capture  fast    adc_clk   clk pad, test mux  145             1.218          1.238           0.020      0.018
-scan_capture  fast    spi_sclk  clk pad, test mux  50              1.218          1.227           0.009      0.018
-scan_capture  fast    clk_div2  clk pad, test mux  10              1.323          1.324           0.002      0.015
-scan_capture  fast    out_clk   clk pad, divider   port            3.383          3.383           n/a        1.731
+func          slow    clk       clk pad            6873 (15 SRAM)  2.677          3.174           0.497      0.195
+func          slow    adc_clk   adc_clk pad        145             1.054          1.083           0.030      0.041
+func          slow    spi_sclk  spi_sclk pad       50              1.088          1.099           0.011      0.040
+func          slow    clk_div2  clk pad, divider   10              3.052          3.056           0.003      0.033
+func          slow    out_clk   clk pad, divider   port            8.015          8.015           n/a        3.749
+func          fast    clk       clk pad            6873 (15 SRAM)  1.165          1.378           0.213      0.075
+func          fast    adc_clk   adc_clk pad        145             0.431          0.448           0.017      0.018
+func          fast    spi_sclk  spi_sclk pad       50              0.439          0.448           0.009      0.018
+func          fast    clk_div2  clk pad, divider   10              1.309          1.310           0.002      0.014
+func          fast    out_clk   clk pad, divider   port            3.385          3.385           n/a        1.731
+scan_capture  slow    clk       clk pad            7078 (15 SRAM)  2.677          3.174           0.497      0.195
+scan_capture  slow    adc_clk   clk pad, test mux  145             2.893          2.922           0.030      0.041
+scan_capture  slow    spi_sclk  clk pad, test mux  50              2.795          2.806           0.011      0.040
+scan_capture  slow    clk_div2  clk pad, test mux  10              3.083          3.086           0.003      0.033
+scan_capture  slow    out_clk   clk pad, divider   port            8.015          8.015           n/a        3.749
+scan_capture  fast    clk       clk pad            7078 (15 SRAM)  1.165          1.378           0.213      0.075
+scan_capture  fast    adc_clk   clk pad, test mux  145             1.259          1.276           0.017      0.018
+scan_capture  fast    spi_sclk  clk pad, test mux  50              1.220          1.229           0.009      0.018
+scan_capture  fast    clk_div2  clk pad, test mux  10              1.335          1.336           0.002      0.014
+scan_capture  fast    out_clk   clk pad, divider   port            3.385          3.385           n/a        1.731
 ============  ======  ========  =================  ==============  =============  ==============  =========  ===================
 
 Divided clock
@@ -68,10 +68,10 @@ largest difference between one of them and a clk register that launches into its
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 Mode          Corner  Divider flop (ns)  Registers on   Registers (ns)  Launching registers (ns)  Skew (ns)  out_clk at pad input (ns)  out_clk at port (ns)
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
-func          slow    2.025              clk_div2 fall  3.047 to 3.050  10, 2.950 to 3.079        0.097      3.240                      8.009
-func          fast    0.879              clk_div2 fall  1.307 to 1.309  10, 1.310 to 1.363        0.056      1.377                      3.383
-scan_capture  slow    2.025              clk rise       3.054 to 3.058  10, 2.950 to 3.079        0.105      3.240                      8.009
-scan_capture  fast    0.879              clk rise       1.323 to 1.324  10, 1.310 to 1.363        0.040      1.377                      3.383
+func          slow    2.030              clk_div2 fall  3.052 to 3.056  10, 2.957 to 3.085        0.097      3.246                      8.015
+func          fast    0.881              clk_div2 fall  1.309 to 1.310  10, 1.313 to 1.365        0.057      1.379                      3.385
+scan_capture  slow    2.030              clk rise       3.083 to 3.086  10, 2.957 to 3.085        0.127      3.246                      8.015
+scan_capture  fast    0.881              clk rise       1.335 to 1.336  10, 1.313 to 1.365        0.031      1.379                      3.385
 ============  ======  =================  =============  ==============  ========================  =========  =========================  ====================
 
 Hold cells
@@ -85,11 +85,11 @@ one at out_clk moves margin between setup and hold at the host.
 =============================  =====  ==========  ==================
 Cells                          Count  Area (um2)  Share of cell area
 =============================  =====  ==========  ==================
-hold\* from repair_timing      596    9790        0.94%
+hold\* from repair_timing      695    11407       1.10%
 \*_delay from the clock stage  66     1076        0.10%
 other delay cells              0      0           0.00%
-all hold cells                 662    10866       1.05%
-standard cells                        1038590     100%
+all hold cells                 761    12483       1.20%
+standard cells                        1040406     100%
 =============================  =====  ==========  ==================
 
 SRAM boundaries
@@ -105,14 +105,14 @@ Setup slack at the slow corner, parasitics extracted slow_1p08V_125C.spef:
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Setup in (ns)       DOUT capture: n, clock (ns)  Setup out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
-L3      2.718            23, 2.911 to 3.031             33, 3.027 to 3.113          +2.890 (B_ADDR[2])  32, 2.997 to 3.122           +1.496 (ram_word[2])
-L4      2.730 to 2.732   24, 3.021 to 3.059             33, 2.992 to 3.027          +2.848 (B_ADDR[2])  32, 2.973 to 3.021           +1.458 (ram_word[29])
-L5      2.718 to 2.720   25, 2.927 to 3.047             33, 3.007 to 3.046          +3.000 (B_ADDR[2])  32, 2.959 to 3.078           +1.462 (ram_word[31])
-HIST    2.679 to 2.776   25, 2.962 to 3.066             33, 2.943 to 3.073          +2.899 (B_ADDR[2])  32, 2.995 to 3.039           +1.435 (hist_data[30])
-TAPE    2.683 to 2.685   25, 2.986 to 3.085             65, 2.919 to 3.066          +1.972 (B_ADDR[1])  32, 2.919 to 3.060           +1.520 (tap_even[12])
-TAPO    2.721 to 2.745   25, 2.986 to 3.085             67, 2.981 to 3.101          +1.626 (B_DIN[28])  32, 3.006 to 3.079           +1.573 (tap_odd[27])
-OUTBUF  2.740 to 2.740   9, 2.978 to 2.989              9, 2.950 to 3.079           +5.742 (A_MEN)      9, 2.970 to 3.067            +1.585 (read_word[1])
-TRAIN   2.711            10, 2.897 to 3.029             16, 3.050 to 3.088          +5.556 (A_WEN)      16, 3.074 to 3.092           +1.840 (train_word[4])
+L3      2.722            23, 2.915 to 3.038             33, 3.033 to 3.110          +2.920 (B_ADDR[2])  32, 2.998 to 3.119           +1.491 (ram_word[2])
+L4      2.734 to 2.736   24, 3.024 to 3.064             33, 2.980 to 3.033          +2.884 (B_ADDR[2])  32, 2.965 to 3.018           +1.445 (ram_word[29])
+L5      2.719 to 2.721   25, 2.931 to 3.052             33, 2.986 to 3.033          +3.079 (B_ADDR[2])  32, 2.970 to 3.074           +1.470 (ram_word[31])
+HIST    2.781 to 2.787   25, 2.966 to 3.074             33, 2.968 to 3.079          +3.040 (B_ADDR[2])  32, 3.006 to 3.037           +1.436 (hist_data[11])
+TAPE    2.677 to 2.680   25, 3.011 to 3.088             65, 2.916 to 3.063          +2.060 (B_MEN)      32, 2.916 to 3.055           +1.523 (tap_even[12])
+TAPO    2.709 to 2.745   25, 3.011 to 3.088             67, 3.016 to 3.103          +1.628 (B_DIN[28])  32, 3.027 to 3.058           +1.589 (tap_odd[17])
+OUTBUF  2.745 to 2.746   9, 2.974 to 2.985              9, 2.957 to 3.085           +5.811 (A_MEN)      9, 2.966 to 3.073            +1.577 (read_word[0])
+TRAIN   2.723            10, 2.906 to 3.036             16, 3.049 to 3.084          +5.580 (A_DIN[0])   16, 3.052 to 3.071           +1.808 (train_word[4])
 ======  ===============  =============================  ==========================  ==================  ===========================  ======================
 
 Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
@@ -120,14 +120,14 @@ Hold slack at the fast corner, parasitics extracted fast_1p32V_m40C.spef:
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 SRAM    Clock pins (ns)  Address launch: n, clock (ns)  Data launch: n, clock (ns)  Hold in (ns)        DOUT capture: n, clock (ns)  Hold out (ns)
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
-L3      1.214            23, 1.288 to 1.345             33, 1.318 to 1.345          +0.077 (B_ADDR[0])  32, 1.293 to 1.340           +1.641 (ram_word[20])
-L4      1.223            24, 1.334 to 1.360             33, 1.294 to 1.345          +0.076 (B_DIN[3])   32, 1.286 to 1.306           +1.683 (ram_word[16])
-L5      1.214 to 1.214   25, 1.301 to 1.353             33, 1.293 to 1.345          +0.078 (B_DIN[3])   32, 1.286 to 1.328           +1.654 (ram_word[19])
-HIST    1.160 to 1.244   25, 1.290 to 1.345             33, 1.270 to 1.345          +0.138 (B_DIN[31])  32, 1.291 to 1.303           +1.706 (hist_data[15])
-TAPE    1.165            25, 1.288 to 1.364             65, 1.272 to 1.345          +0.033 (B_DIN[31])  32, 1.272 to 1.319           +1.665 (tap_even[0])
-TAPO    1.176 to 1.179   25, 1.288 to 1.364             67, 1.275 to 1.345          +0.056 (A_ADDR[2])  32, 1.290 to 1.323           +1.662 (tap_odd[21])
-OUTBUF  1.229            9, 1.325 to 1.330              9, 1.310 to 1.363           +0.106 (A_DIN[8])   9, 1.322 to 1.359            +1.701 (read_word[7])
-TRAIN   1.217            10, 1.295 to 1.350             16, 1.308 to 1.339          +0.107 (A_DIN[1])   16, 1.321 to 1.327           +1.586 (train_word[11])
+L3      1.216            23, 1.289 to 1.347             33, 1.319 to 1.347          +0.079 (B_ADDR[0])  32, 1.295 to 1.339           +1.643 (ram_word[20])
+L4      1.224            24, 1.335 to 1.361             33, 1.291 to 1.347          +0.071 (B_DIN[3])   32, 1.282 to 1.305           +1.685 (ram_word[16])
+L5      1.213 to 1.214   25, 1.302 to 1.354             33, 1.284 to 1.347          +0.101 (B_ADDR[2])  32, 1.291 to 1.327           +1.654 (ram_word[16])
+HIST    1.206 to 1.246   25, 1.294 to 1.347             33, 1.279 to 1.347          +0.115 (B_ADDR[5])  32, 1.293 to 1.304           +1.707 (hist_data[0])
+TAPE    1.165            25, 1.296 to 1.366             65, 1.273 to 1.347          +0.031 (B_DIN[31])  32, 1.273 to 1.319           +1.665 (tap_even[0])
+TAPO    1.175 to 1.176   25, 1.296 to 1.366             67, 1.292 to 1.347          +0.050 (A_ADDR[2])  32, 1.292 to 1.317           +1.664 (tap_odd[21])
+OUTBUF  1.231            9, 1.325 to 1.330              9, 1.313 to 1.365           +0.103 (A_DIN[8])   9, 1.321 to 1.361            +1.701 (read_word[7])
+TRAIN   1.222            10, 1.300 to 1.354             16, 1.308 to 1.340          +0.102 (A_DIN[1])   16, 1.314 to 1.321           +1.596 (train_word[14])
 ======  ===============  =============================  ==========================  ==================  ===========================  =======================
 
 Not covered

@@ -1,8 +1,8 @@
 Gaura-WPMR latency
 ==================
 
-Written by tests/latency/latency_report.py from run r32, the bench logs that
-tests/latency/run_probe.py wrote at commit 204bc46. Do not edit it by hand.
+Written by tests/latency/latency_report.py from run r36, the bench logs that
+tests/latency/run_probe.py wrote at commit 04a18ed. Do not edit it by hand.
 
 Latency is counted in clk periods (7.5 ns) from the FIFO write of sample
 ``32s+31``, one adc_clk period after the edge that captured it at the pins, to

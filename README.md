@@ -13,17 +13,17 @@ with seal ring and fill on IHP SG13G2, clocked at 133.33 MHz.
 
 ![Routed chip](runs/final.png)
 
-The picture is the finished layout of release run r32: SRAM rows along the
+The picture is the finished layout of release run r36: SRAM rows along the
 north and south core edges with their pins facing the logic, OUTBUF upright
 at the east end, the ADC pads on the west and the soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. Its latest release run, r32, is a fresh
-clone of commit 704870f beside a copy of the locked limits, with build/ a
+Release 1.2 is not signed off. Its latest release run, r36, is a fresh
+clone of commit 1cf30b9 beside a copy of the locked limits, with build/ a
 link to an empty cache folder. It built every stage with `make final
 THREADS=8`, and `make release THREADS=8` judged that layout after the clone
-had pulled commit 204bc46, which renews runs/signoff.csv from the same
+had pulled commit 04a18ed, which renews runs/signoff.csv from the same
 layout and changes no input of a stage. It ended in SIGNOFF FAIL on one
 item, the mutant bar over all modules: 25 of 30 caught (83.3%) against 85%.
 The five survivors change no output while scan_en is low, which an own
@@ -32,16 +32,22 @@ on this design (see Open). The other 29 checks passed, the record among
 them, and every own check passed: floorplan (with no listed miss), scan
 shift, four-state, clocks with the SRAM table, TopMetal2 spacing, current
 density, the stricter antenna check (0 markers) and the survivor proofs.
-The figures below are r32's. Release 1.1 at commit f2cd68c (run r15)
+The figures below are r36's. Release 1.1 at commit f2cd68c (run r15)
 remains the signed-off release.
 
-r32 lowers the core by seven rows (26.46 um) in the frozen die, so that
-release 1.2's netlist starts at 52.0% of it, where the core of the RTL
-freeze gave 50.8% once the clock gates had taken out 4,725 hold
-multiplexers. The earlier release runs of release 1.2, r19 (commit
-d7d3bfe), r23 (68b75c0) and r25 (dd58b77), with r27, r30 and r31, which
-rebuilt r25's layout byte for byte, ended in the same verdict with the
-starting utilization listed as a miss.
+r36 moves the clock tree's far leaves back to their registers, which takes
+the worst clock-pin slew from 145.8 to 120.0 ps, and puts antenna diodes
+on the gate pins near their limit in the ECO stage. Release run r35 had
+taken the leaf move alone (commit e83a748): it ended in the same verdict,
+but the stricter antenna deck marked two nets at 200.7 and 213.0 against
+200, which OpenROAD's check passes (runs/r35_release.rst). r32 (commit
+704870f, judged at 204bc46) lowered the core by seven rows (26.46 um) in
+the frozen die, so that release 1.2's netlist starts at 52.0% of it, where
+the core of the RTL freeze gave 50.8% once the clock gates had taken out
+4,725 hold multiplexers. The earlier release runs of release 1.2, r19
+(commit d7d3bfe), r23 (68b75c0) and r25 (dd58b77), with r27, r30 and r31,
+which rebuilt r25's layout byte for byte, ended in the same verdict with
+the starting utilization listed as a miss.
 
 Release 1.2 gates the register banks for power: 84 clock gates in the RTL,
 where release 1.1 had 5, split by the clock stage into 268 gates of at most
@@ -49,72 +55,74 @@ where release 1.1 had 5, split by the clock stage into 268 gates of at most
 the tree builder put buf_16 (run r22). Power at the workload fell from
 94.3 mW to 38.2 mW, against the goal of 85 mW and the aim of 50 mW that
 run r17 derived. While the chip streams, which is most of its time in
-service, it takes 147.4 mW (run r32) against release 1.1's 172.3 mW (run
+service, it takes 147.5 mW (run r36) against release 1.1's 172.3 mW (run
 r20), a saving of 14% there.
 
 | Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
-| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r32 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r32; latency report r32 |
-| Size | about 31,000 cells | 51,327 cells from Yosys (62,000 planned, bar 93,000) | r32 |
-| Core utilization at start | 52% | 52.0% (55.6% once the scan flops are in) | r32 |
-| Setup, slow corner, every mode | 0 ns | +0.374 ns (func and scan_capture), +29.9 ns (scan_shift) | r32 |
-| Hold, every corner and mode | 0 ns | +0.0330 ns (fast, every mode); +0.139 ns at the slow corner | r32 |
-| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.445 ns (slow), +0.879 ns (fast) | r32 |
-| Core skew across flops and SRAM pins | 0.6 ns | 0.495 ns slow, 0.214 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.097 ns against the clk registers that launch into them | r32 |
-| Port skew (sign-off's bar) | 1.2 ns | 0.950 ns (scan_shift, slow, the divider) | r32 |
-| Insertion delay from the pad | 3.5 ns | 3.174 ns slow, 1.374 ns fast; clk_div2 registers 3.050 ns; out_clk at its pad input 3.240 ns | r32 |
-| Hold buffers | under 8% of cell area | 1.05% (662 cells) | r32 |
-| Static IR drop | 3% per rail | 0.12% VDD, 0.10% VSS; 0.33% and 0.35% while streaming | r32 |
-| Power | none given; goal 85 mW, aim 50 mW | 38.2 mW, estimate (workload, typical corner, activity without cell delays); 147.4 mW while streaming | r32 |
-| Current density | technology LEF limits | worst 17.1% of the limit (VDD on Metal1), 34.1% while streaming (VSS on Metal5); TopMetal2 spacing 0 errors | r32 |
-| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (`make check-antenna`) | r32 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r32 |
+| Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r36 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r36; latency report r36 |
+| Size | about 31,000 cells | 51,327 cells from Yosys (62,000 planned, bar 93,000) | r36 |
+| Core utilization at start | 52% | 52.0% (55.6% once the scan flops are in) | r36 |
+| Setup, slow corner, every mode | 0 ns | +0.442 ns (func and scan_capture), +29.9 ns (scan_shift) | r36 |
+| Hold, every corner and mode | 0 ns | +0.0313 ns (fast, every mode); +0.133 ns at the slow corner | r36 |
+| Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.446 ns (slow), +0.879 ns (fast) | r36 |
+| Core skew across flops and SRAM pins | 0.6 ns | 0.497 ns slow, 0.213 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.097 ns against the clk registers that launch into them | r36 |
+| Port skew (sign-off's bar) | 1.2 ns | 0.952 ns (scan_shift, slow, the divider) | r36 |
+| Insertion delay from the pad | 3.5 ns | 3.174 ns slow, 1.378 ns fast; clk_div2 registers 3.056 ns; out_clk at its pad input 3.246 ns | r36 |
+| Hold buffers | under 8% of cell area | 1.20% (761 cells) | r36 |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.10% VSS; 0.33% and 0.35% while streaming | r36 |
+| Power | none given; goal 85 mW, aim 50 mW | 38.2 mW, estimate (workload, typical corner, activity without cell delays); 147.5 mW while streaming | r36 |
+| Current density | technology LEF limits | worst 16.6% of the limit (VDD on Metal1), 34.1% while streaming (VSS on Metal5); TopMetal2 spacing 0 errors | r36 |
+| DRC, LVS | clean | DRC 0 markers (591 rules); LVS 25 of 25 items pass; stricter antenna deck 0 markers (`make check-antenna`) | r36 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | lines 98.5%, branches 93.7%; mutants 83.3% (25 of 30, missed) and 95% (control) | r36 |
 
 Release 1.2 against release 1.1, all three release runs at 8 threads from
-an empty build folder. r25 is release 1.2's release run in the core of the
-RTL freeze, whose layout r27, r30 and r31 rebuilt byte for byte; r32 has
-the core seven rows lower and gives release 1.2's figures. Release 1.2's
-first release run, r19, with the tree builder's buf_16 leaves, is in
-runs/r19_release.rst, and r23, before the SRAM tie cells stood beside their
-pins, in runs/r23_release.rst.
+an empty build folder. r32 is release 1.2's release run before the leaf
+move and the ECO stage's antenna diodes, and r36 gives release 1.2's
+figures. The release runs in the core of the RTL freeze, r25 to r31, are in
+runs/r25_release.rst to runs/r31_release.rst, release 1.2's first release
+run, r19, with the tree builder's buf_16 leaves, in runs/r19_release.rst,
+and r23, before the SRAM tie cells stood beside their pins, in
+runs/r23_release.rst.
 
-| Figure | Release 1.1 (r15, f2cd68c) | r25 (dd58b77) | Release 1.2 (r32, 204bc46) |
+| Figure | Release 1.1 (r15, f2cd68c) | r32 (204bc46) | Release 1.2 (r36, 04a18ed) |
 |---|---|---|---|
-| Core, starting utilization | 2.893 mm2, 52.1% | 2.893 mm2, 50.8% | 2.826 mm2, 52.0% |
-| Power at the workload | 94.3 mW | 37.8 mW | 38.2 mW |
-| Power while streaming | 172.3 mW (r20) | 147.0 mW | 147.4 mW |
-| Clock network | 36.3 mW | 9.4 mW | 9.7 mW |
+| Core, starting utilization | 2.893 mm2, 52.1% | 2.826 mm2, 52.0% | 2.826 mm2, 52.0% |
+| Power at the workload | 94.3 mW | 38.2 mW | 38.2 mW |
+| Power while streaming | 172.3 mW (r20) | 147.4 mW | 147.5 mW |
+| Clock network | 36.3 mW | 9.7 mW | 9.8 mW |
 | Sequential cells | 38.2 mW | 9.0 mW | 9.0 mW |
-| Combinational cells | 5.7 mW | 5.5 mW | 5.6 mW |
+| Combinational cells | 5.7 mW | 5.6 mW | 5.6 mW |
 | SRAMs, pads | 1.0 mW, 13.2 mW | 1.0 mW, 12.8 mW | 1.0 mW, 12.8 mW |
 | Synthesized cells | 56,052 | 51,327 | 51,327 |
-| Cell area (standard cells) | 1.097 mm2 | 1.040 mm2 | 1.042 mm2 |
-| Wire length | 2.845 m | 2.650 m | 2.667 m |
-| Setup, slow: internal, soft outputs | +0.428 ns, +0.320 ns | +0.541 ns, +0.250 ns | +0.374 ns, +0.445 ns |
-| Hold, fast | +0.0437 ns | +0.0319 ns | +0.0330 ns |
-| Core skew, slow | 0.454 ns | 0.464 ns | 0.495 ns |
-| Insertion, slow | 2.934 ns | 3.050 ns | 3.174 ns |
-| clk_div2 registers, out_clk at its pad input | 3.139 ns, 3.207 ns | 2.915 ns, 3.025 ns | 3.050 ns, 3.240 ns |
-| Port skew in scan_shift | 0.960 ns | 1.029 ns | 0.950 ns |
-| Worst clock-pin slew (typical) | 129 ps | 115 ps | 146 ps |
+| Cell area (standard cells) | 1.097 mm2 | 1.042 mm2 | 1.044 mm2 |
+| Wire length | 2.845 m | 2.667 m | 2.668 m |
+| Setup, slow: internal, soft outputs | +0.428 ns, +0.320 ns | +0.374 ns, +0.445 ns | +0.442 ns, +0.446 ns |
+| Hold, fast | +0.0437 ns | +0.0330 ns | +0.0313 ns |
+| Core skew, slow | 0.454 ns | 0.495 ns | 0.497 ns |
+| Insertion, slow | 2.934 ns | 3.174 ns | 3.174 ns |
+| clk_div2 registers, out_clk at its pad input | 3.139 ns, 3.207 ns | 3.050 ns, 3.240 ns | 3.056 ns, 3.246 ns |
+| Port skew in scan_shift | 0.960 ns | 0.950 ns | 0.952 ns |
+| Worst clock-pin slew (typical) | 129 ps | 146 ps | 120 ps |
 | Clock gates | 5 | 84 in the RTL, 268 in the layout | the same |
-| Clock buffers (buf_16, buf_8, buf_4, buf_2, delay cell) | 1,358 (1,312, 39, 1, 5, 1) | 2,223 (149, 300, 1,437, 336, 1) | 2,285 (149, 299, 1,442, 394, 1) |
-| Hold cells | 460, 0.69% | 595, 0.94% | 662, 1.05% |
-| Stricter antenna deck | 3 nets, 200.6 to 205.2 (r11's layout, equal to r15's) | none (by hand) | none (`make check-antenna`) |
+| Clock buffers (buf_16, buf_8, buf_4, buf_2, delay cell) | 1,358 (1,312, 39, 1, 5, 1) | 2,285 (149, 299, 1,442, 394, 1) | 2,308 (149, 299, 1,442, 417, 1) |
+| Hold cells | 460, 0.69% | 662, 1.05% | 761, 1.20% |
+| Stricter antenna deck | 3 nets, 200.6 to 205.2 (r11's layout, equal to r15's) | none (`make check-antenna`) | none (`make check-antenna`) |
 
 The clock figures are the project's clock check on sign-off's parasitics,
 the clock cells are tests/power/tree_summary.py on the final databases, the
 streaming power is `make streaming-power` (by hand for r15, run r20), and
-the rest is sign-off's. runs/r32_release.rst, runs/r25_release.rst,
-runs/r23_release.rst and runs/r19_release.rst give the details,
+the rest is sign-off's. runs/r36_release.rst, runs/r35_release.rst,
+runs/r32_release.rst, runs/r25_release.rst, runs/r23_release.rst and
+runs/r19_release.rst give the details,
 runs/r17_power_analysis.rst the power analysis before the change,
 runs/r18_gated_clock_tree.rst and runs/r22_leaf_buffers.rst the trials of
 the clock stage, and doc/release_notes.rst what release 1.2 contains and
 what was and was not checked. runs/r27_release.rst, runs/r30_release.rst
 and runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d
-and 0c771cf, whose layout is r25's. Commits after 204bc46 change only
-documents, records and the pending reasons.
+and 0c771cf, whose layout is r25's. Commits after 04a18ed change only
+documents, records and the reports written from r36.
 
 ## Hand-off
 
@@ -134,16 +142,16 @@ built, never committed.
 | Constraints | gaura_wpmr_func.sdc, _scan_shift.sdc, _scan_capture.sdc | one mode a file |
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
-In release run r32's clone, after the release run, `make handoff` built
-every view and `make handoff-check` passed at commit 204bc46, as it did on
-the layouts of r12, r15, r19, r23, r25 and r27. OpenSTA on the physical
+In release run r36's clone, after the release run, `make handoff` built
+every view and `make handoff-check` passed at commit 04a18ed, as it did on
+the layouts of r12, r15, r19, r23, r25, r27 and r32. OpenSTA on the physical
 netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
 has its 44 pins. Each model is written in an OpenROAD session of its own
 with one corner loaded, so that the fast model does not take the slow
 corner's delays; the check read their clk insertion as 3.023 ns (slow),
-1.918 ns (typical) and 1.308 ns (fast) in r32. write_timing_model leaves
+1.915 ns (typical) and 1.312 ns (fast) in r36. write_timing_model leaves
 out every output whose clock is generated inside the chip, so
 flow/handoff.tcl times out_clk and the soft outputs from the clk edge at
 each load of the model's table and writes their arcs itself, as nominal
@@ -152,8 +160,8 @@ arcs or on an arc related to its own pin, as it did on the models first
 written from r25, and times the soft outputs against out_clk on a board
 that holds each model, with the board constraints that the integration
 notes give. It fails where a model reads more slack than the flat timing
-or any negative slack. On r32's layout the models read +0.251 ns of setup
-and +5.498 ns of hold at the slow corner, 0.19 and 0.23 ns below the flat
+or any negative slack. On r36's layout the models read +0.250 ns of setup
+and +5.497 ns of hold at the slow corner, 0.20 and 0.23 ns below the flat
 figures, because a model cannot credit the clock path that out_clk and the
 soft outputs share.
 
@@ -220,16 +228,16 @@ Closed:
   specification gives, check the state at the first sample after a restart
   against that after rst_n, and check that every push of levels 3 to 5 reads
   its branch's even sample. Each check was seen to fail on a forced enable.
-- Power at the workload 38.2 mW in r32, against 94.3 mW in release 1.1, the
+- Power at the workload 38.2 mW in r36, against 94.3 mW in release 1.1, the
   goal of 85 mW and the aim of 50 mW from run r17.
 - Power, IR drop and current density while streaming (`make
-  streaming-power`): 147.4 mW, 0.35% and 34.1% of the current density
-  limit on r32's layout, against 172.3 mW for release 1.1 (run r20), a
-  saving of 24.9 mW where run r17 expected about 24 mW.
+  streaming-power`): 147.5 mW, 0.35% and 34.1% of the current density
+  limit on r36's layout, against 172.3 mW for release 1.1 (run r20), a
+  saving of 24.8 mW where run r17 expected about 24 mW.
 - Clock leaves sized to their loads (run r22): buf_4 leaves below the gates
   and in the ungated tree's clusters, and a buf_8 after each gate, where
-  the tree builder put buf_16. The clock network takes 9.7 mW at the
-  workload and 18.3 mW while streaming in r32 (9.4 and 18.0 mW in r25),
+  the tree builder put buf_16. The clock network takes 9.8 mW at the
+  workload and 18.4 mW while streaming in r36 (9.4 and 18.0 mW in r25),
   against 13.9 and 32.7 mW in r19.
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
@@ -240,16 +248,26 @@ Closed:
   Release 1.1 showed the same (runs r08 to r16). Run r24, a second fresh
   clone built to the GDS beside r23's at 8 threads, gave every database
   and the DEF of r23 byte for byte and a GDS equal by strmcmp, run r26 did
-  the same for r25's build, and run r34 for r32's.
+  the same for r25's build, and run r34 for r32's. In r36 every database
+  up to the routed one equals r35's byte for byte, and the ECO stage at 6
+  threads on r35's routed database gave r36's ECO and final databases.
 - The clock stage balances the tree through the gates (run r18): core skew
-  0.495 ns, insertion 3.174 ns, clk_div2 registers 3.050 ns and out_clk at
-  its pad input 3.240 ns at the slow corner in r32.
-- The ECO stage routes only the nets that it touches (10 in r32) and
-  repairs hold under 0.03 ns on its extraction; hold at the fast corner has
-  +0.0330 ns in r32.
+  0.497 ns, insertion 3.174 ns, clk_div2 registers 3.056 ns and out_clk at
+  its pad input 3.246 ns at the slow corner in r36.
+- The clock stage moves each leaf buffer that stands over 50 um outside its
+  registers' box back to the box's centre (run r33, in the flow from r35):
+  20 leaves in r36, and a worst clock-pin slew of 120.0 ps at the typical
+  corner against sign-off's 150 ps, where r32 had 145.8 ps.
+- The ECO stage routes only the nets that it touches (58 in r36, 53 of them
+  for antenna diodes) and repairs hold under 0.03 ns on its extraction;
+  hold at the fast corner has +0.0313 ns in r36.
+- The ECO stage puts a diode beside each gate pin that OpenROAD's antenna
+  check reads over 80% of a limit, clock nets left out (53 in r36), since
+  that check passed two nets that the stricter deck marked in r35 at 200.7
+  and 213.0 against 200. `make check-antenna` marks nothing in r36.
 - SRAM pins stay inside their Liberty limits by placement: on the routed
   layout the worst input slew is 81% of its limit and the worst
-  output load 19% (r32, the ECO stage's extraction).
+  output load 19% (r36, the ECO stage's extraction).
 - Tie cells of SRAM inputs stand beside their pins (run r25): the placement
   stage moves each one next to its pin after global placement, and the
   route stage puts a diode on a tied input whose tie cell is over 30 um
@@ -279,21 +297,21 @@ Closed:
   r25's layout. It now places each segment on its shape: the worst is 9.2%
   of the limit at the workload (VSS, Metal1, r27's currents) and 32.3%
   while streaming (VSS, Metal5, a 0.62 um strap end at the core's south-east
-  corner, r25's streaming currents). On r32's layout the worst is 17.1%
+  corner, r25's streaming currents). On r36's layout the worst is 16.6%
   (VDD, Metal1) and 34.1% while streaming (VSS, Metal5, the same strap
   end).
 - Own proof that mutant survivors 4, 15, 32 and 14 change no output of
   their scopes while scan_en is low (`make check-survivors`, run by `make
   signoff` and `make release` beside the other checks; see Open).
-- The starting utilization: 52.0% of the core in r32, which the
+- The starting utilization: 52.0% of the core in r32 and r36, which the
   specification's floorplan section derives (296 rows, seven fewer than at
   the freeze, in the frozen die), and the floorplan check holds the placed
   design to that core and die.
 - Hand-off views and their integrator reading (`make handoff`,
-  `make handoff-check`) of r32, whose Liberty models give out_clk and the
+  `make handoff-check`) of r36, whose Liberty models give out_clk and the
   soft outputs nominal arcs from clk and every output's transitions at the
   models' own 20 to 80% thresholds; the clock report, the latency report
-  and the pad list of r32.
+  and the pad list of r36.
 
 Open (signoff/pending):
 - The mutant bar over all modules, 25 of 30 caught (83.3%) against 85%. The
@@ -309,7 +327,8 @@ Open (signoff/pending):
   limit of 20 CPU seconds a mutant stayed as it was. The chip bench is
   locked, and an extra bench does not count at a release, so no test of the
   project's can catch them there. Run r20 repeated the check with the
-  installed command (1.6d), the release runs r23, r25, r27, r30, r31 and r32
+  installed command (1.6d), the release runs r23, r25, r27, r30, r31, r32,
+  r35 and r36
   ran it again, and so did runs of the mutant check alone on commits 126e79c,
   6821096 and d12fd27 (the last in 3 min 55 s, with the command unchanged
   since r20): the same draw, the same survivors and the same three other
@@ -325,7 +344,7 @@ Open (signoff/pending):
   | 4 | level 5's pending register of branch 5 also loads on the odd sample | the push on the odd sample reads the register as it was before that edge, the even sample, and the next even sample of the branch reloads it before its next push; proved equivalent with scan_en low (below) |
   | 15 | level 4's pending register of branch 0 also loads on the odd sample | the same, at level 4; proved equivalent with scan_en low |
   | 32 | level 5's pending register of branch 7 loads on every even sample | level 4 sends branches 0 to 7 even, then 0 to 7 odd, so the last even load is branch 7's own, before its push; proved equivalent with scan_en low |
-  | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist, and with that gate's SCE pin tied low on r32's netlist (trial scan-gate of `make check-trials`) it fails in chain 0, first at position 158, a register behind the gate (1,158 wrong bits on r25's netlist) |
+  | 17 | scan_en stuck at 0 at the SCE pin of level 4's pending gate 1 | it acts only while scan_en is high; the scan shift simulation through every chain flushes that gate's registers on the layout's netlist, and with that gate's SCE pin tied low on r32's and r36's netlists (trial scan-gate of `make check-trials`) it fails in chain 0, first at position 158, a register behind the gate (1,158 wrong bits on r25's netlist) |
   | 14 | bit 0 of the formatter's symbol count stuck at 0 | OUTBUF is written on port A and read on port B one clock later at the same address, and the slicer never gives soft values in two clocks running, so every read returns the word written the clock before whatever the address (release 1.1's survivor 15); proved equivalent with an OUTBUF model (below) |
 
   `make check-survivors` (tests/mutants/survivors.py) proves mutants 4, 15
@@ -367,30 +386,30 @@ Open (signoff/pending):
   gives. A trial that reads OUTBUF with bit 0 of the address inverted must
   fail, and does in step 7. The mutation is written as two RTL edits that
   hold bit 0 of the count at 0 wherever it is read, as the stuck output of
-  the register does. Each of the two takes about 2 s. Release runs r31 and
-  r32 ran the whole check beside the sign-off command, with mutant 4's
-  proof at 576 s and 608 s.
+  the register does. Each of the two takes about 2 s. Release runs r31,
+  r32, r35 and r36 ran the whole check beside the sign-off command, with
+  mutant 4's proof at 576, 608, 380 and 508 s.
 
 Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
   scan_shift wants it at most 1.2 ns before the mean flop arrival, and
   out_clk at its pad input and the clk_div2 registers must stay under
-  3.5 ns. In r32 the margins are 0.25 ns on the port skew (0.950 ns
-  against 1.2 ns), 0.26 ns for out_clk (3.240 ns) and 0.45 ns for the
-  clk_div2 registers (3.050 ns), where r25 had 0.17, 0.475 and 0.585 ns.
-  The divider is tuned to 1.1 ns before the mean flop arrival, and in r32
-  the clock stage set that mean 0.089 ns later than in r25, because the
-  tree builder's tree reaches the latest gates' registers later on the new
-  placement (design review O1).
+  3.5 ns. In r36 the margins are 0.25 ns on the port skew (0.952 ns
+  against 1.2 ns), 0.25 ns for out_clk (3.246 ns) and 0.44 ns for the
+  clk_div2 registers (3.056 ns), where r25 had 0.17, 0.475 and 0.585 ns.
+  The divider is tuned to 1.1 ns before the mean flop arrival, and since
+  r32 the clock stage sets that mean about 0.09 ns later than in r25,
+  because the tree builder's tree reaches the latest gates' registers later
+  on the new placement (design review O1).
 - The divider's clock pin is left out of the core skew, as the source of
   clk_div2, while its registers are judged. Counted as a flop it would give
-  a core skew of about 1.15 ns at the slow corner in r32 (the divider at
-  2.025 ns, the latest flop at 3.174 ns), against 0.6 ns (design review S6).
-- The clock tree grew from 1,358 to 2,285 buffers and 268 gates, because
+  a core skew of about 1.14 ns at the slow corner in r36 (the divider at
+  2.030 ns, the latest flop at 3.174 ns), against 0.6 ns (design review S6).
+- The clock tree grew from 1,358 to 2,308 buffers and 268 gates, because
   the tree builder clusters each gate's registers apart and the clock stage
-  delays the early gates with 389 small buffers. The tree above the gates,
-  which runs in every clock, takes 7.2 mW of the clock network's 9.7 mW in
-  r32.
+  delays the early gates with 412 small buffers. The tree above the gates,
+  which runs in every clock, takes 7.3 mW of the clock network's 9.8 mW in
+  r36.
 - The clock gates themselves save little while the chip streams. Over the
   streaming part of the workload run, r19, with the gates and the tree
   builder's buf_16 leaves, took 161.9 mW against release 1.1's 172.3 mW
@@ -399,20 +418,13 @@ Weaknesses found and not yet answered:
   open in every streaming clock and most other gates in a large share of
   them, and the registers' own clock pins take most of the 36.4 mW of the
   sequential cells while streaming.
-- The buf_4 leaves leave little slew margin at the clock pins: 145.8 ps at
-  the typical corner in r32 against sign-off's 150 ps, where r25 had
-  114.6 ps, r19 75 ps and r15 129 ps. The worst is register carry_held[17]
-  of the equalizer's even tap update, whose buf_4 leaf stands south of
-  TRAIN at (2264.5, 920.3) um while its five registers lie north of it (y
-  from 1079 to 1200 um), so the leaf's wire runs round the macro. The clock
-  stage does not move a leaf that legalization has pushed out of a macro's
-  halo back towards its registers. In r25 the worst was a leaf below the
-  equalizer's filter gate, whose 21 registers lie up to 434 um apart. Run
-  r33 moved the 20 leaves that stood over 50 um outside their registers'
-  box back to the box's centre, on r32's placed database, and gave a worst
-  slew of 120.0 ps after routing with setup +0.448 ns and hold +0.0313 ns,
-  but it ran no DRC, LVS or other sign-off check and no release run, so the
-  flow does not take it yet.
+- OpenROAD's antenna check, which the route stage repairs to and sign-off
+  runs, credits a driver whose diffusion joins only through a higher metal
+  and reads some nets below the stricter deck. The ECO stage's diodes on
+  every gate pin over 80% of a limit on OpenROAD's reading cleared the two
+  nets that the deck marked in r35, but the 80% was chosen from those two
+  nets alone, and after the ECO stage's routing round one gate pin in r36
+  is over 80% again without a diode (the deck passes it).
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
