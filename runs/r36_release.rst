@@ -114,3 +114,5 @@ Not run
 No second clone of r36 was built. ``make handoff``, ``make
 handoff-check``, ``make check-trials``, the clock report, the latency
 report and the pad list ran in the release clone after the release run.
+``.ci/run`` in a fresh clone of the documented head (80240a3), beside a
+copy of the lock and with an empty HOME, passed all 8 steps in 15 min 17 s.
