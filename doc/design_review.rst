@@ -16,7 +16,7 @@ and release 1.1's clock report, before their trial clock stage, and gave G1
 to G8. The lower core of release 1.2, which takes the starting utilization
 back to 52% in the same die, was reviewed in the same way on its placement
 and clock stages, and gave O1 and O2, and its release run r32 one more
-(O3), whose fix release run r36 takes. Every fix below is part of the
+(O3), whose fix release runs r35 and r36 take. Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -318,7 +318,8 @@ specification, and the table names the test or run that shows it holds.
      - serious
      - The clock stage splits each gate's registers into groups of at most
        32 by place, each behind a copy of the gate, so that every gate leads
-       its registers by about the same 0.5 to 0.6 ns. The tree builder then
+       its registers by about the same time (0.47 to 0.65 ns at the slow
+       corner in release run r36). The tree builder then
        balances the gates as sinks, and delay buffers ahead of each gate and
        at the root of the ungated tree bring every group to the latest
        one's mean. The ten latest gates take their clock one level higher

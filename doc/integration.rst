@@ -87,26 +87,26 @@ Port timing
 
 Every window is taken at the pads, against the named clock at its own pad, in
 functional mode, and every output drives a board load of 10 pF. The slack is
-the worst over the ports of a row in run r06, from the sign-off slack check at
-the corner named. In r36 the soft outputs read setup +0.446 ns at the slow
-corner and +0.879 ns at the fast corner, and their hold is over +5.7 ns at
-the slow corner.
+the worst over the ports of a row on r36's layout with sign-off's
+parasitics, written by ``make port-slack`` (OpenSTA, one corner a session),
+whose figures for the soft outputs and spi_miso equal sign-off's own items.
 
 =================  ======================  ============================  ===========================
-Ports              Reference               Window at the pads            Slack (r06 unless marked)
+Ports              Reference               Window at the pads            Slack in r36
 =================  ======================  ============================  ===========================
-adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +16.62 ns (slow),
-adc_ovr                                    to 12.0 ns after an edge, so  hold met at every corner
-                                           setup is 18.0 ns and hold
+adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +16.61 ns (slow),
+adc_ovr                                    to 12.0 ns after an edge, so  hold +1.51 ns (slow),
+                                           setup is 18.0 ns and hold     +1.76 ns (fast)
                                            2.0 ns
-out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  r36: setup +0.446 ns (slow),
-out_valid,                                 1.0 ns after each edge        hold over +5.7 ns (slow)
-out_sos
-spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.12 ns (slow),
-spi_cs_n                                   45 ns after it, sampled on    hold met at every corner
-                                           the next rising edge
-spi_miso           spi_sclk rising edge    stable from 45 ns before to   setup +48.1 ns (slow),
-                                           0 ns after the host's         hold +2.18 ns (fast)
+out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  setup +0.446 ns (slow),
+out_valid,                                 1.0 ns after each edge        +0.879 ns (fast), hold
+out_sos                                                                  +5.73 ns (slow)
+spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.37 ns (spi_mosi),
+spi_cs_n                                   45 ns after it, sampled on    recovery +1.76 ns
+                                           the next rising edge          (spi_cs_n), both slow;
+                                                                         hold over +49 ns
+spi_miso           spi_sclk rising edge    stable from 45 ns before to   setup +48.17 ns (slow),
+                                           0 ns after the host's         hold +2.12 ns (fast)
                                            sampling edge
 =================  ======================  ============================  ===========================
 

@@ -27,7 +27,7 @@ Changes since release 1.1
 
 - Power at the workload fell from 94.3 mW to 38.2 mW (run r17's aim: 50 mW,
   the goal in signoff/gaura_wpmr.toml: 85 mW), and while the chip streams
-  from 172.3 mW to 147.4 mW. Run r17 took release 1.1's power apart by
+  from 172.3 mW to 147.5 mW. Run r17 took release 1.1's power apart by
   register bank first: 81% of the workload's clocks are spent in DP_RESET
   with every register clocked.
 - The RTL has 84 clock gates, where release 1.1 had 5: the delay lines,
@@ -36,16 +36,17 @@ Changes since release 1.1
   specification lists them by unit with their enables. The level-1 and
   level-2 delay lines and the error file are cleared in the sweep instead of
   in every clock of DP_RESET. The hold multiplexers of the gated banks are
-  gone: 51,327 synthesized cells against 56,052.
+  gone: 51,327 synthesized cells against 56,052 in Yosys's statistics.
 - The clock stage splits each gate's registers into groups of at most 32
   behind copies of the gate (268 gates in the layout), balances the tree
   through them with delay buffers, puts the divider next to its clock
   buffer and keeps the repairs off its output (run r18).
 - The clock stage drives the registers through buf_4 leaves, below the
   gates and in the ungated tree's clusters, with a buf_8 after each gate,
-  where the tree builder put buf_16 (run r22). This took the clock network
-  from 13.9 to 9.4 mW at the workload and from 32.7 to 18.0 mW while
-  streaming, and the standard-cell area from 1.091 to 1.040 mm².
+  where the tree builder put buf_16 (trial run r22, first built in release
+  run r23). Between r19 and r23 this took the clock network from 13.9 to
+  9.4 mW at the workload and from 32.7 to 18.0 mW while streaming, and the
+  standard-cell area from 1.091 to 1.040 mm².
 - The placement stage moves each tie cell of an SRAM input next to its pin
   after global placement, and the route stage puts a diode on a tied input
   whose tie cell stands over 30 um away (run r25). Global placement had
@@ -105,7 +106,7 @@ Power while streaming             172.3 mW (r20)       147.5 mW
 Clock network                     36.3 mW              9.8 mW
 Sequential cells                  38.2 mW              9.0 mW
 Combinational cells               5.7 mW               5.6 mW
-Synthesized cells                 56,052               51,327
+Synthesized cells (Yosys)         56,052               51,327
 Standard-cell area                1.097 mm²            1.044 mm²
 Setup, slow (internal)            +0.428 ns            +0.442 ns
 Setup, slow (soft outputs)        +0.320 ns            +0.446 ns

@@ -449,14 +449,14 @@ No valid, request or macro-enable bit sits behind a gate: those are cleared
 by dp_rst or rst_n and clocked in every clock, so dp_rst acts on them in one
 clock as before. Every enable is a register output or a few gate levels
 behind one, so it settles long before the gate's clock input, which leads
-the flops' clock by the gate and the tree below it (0.5 to 1.0 ns at the
-slow corner).
+the flops' clock by the gate and the tree below it (0.47 to 0.65 ns at the
+slow corner in run r36).
 
 The tree is balanced through the gates. The clock stage splits the
 registers of each gate into groups of at most 32 by place, each behind a
 copy of the gate at its centre, so that every gate leads its registers by
-about the same 0.5 to 0.7 ns at the slow corner (268 gates in the layout for
-the 84 of the RTL). The tree builder then takes the gates as sinks. Below
+about the same time (268 gates in the layout for the 84 of the RTL, with a
+median lead of 0.50 ns at the slow corner in run r36). The tree builder then takes the gates as sinks. Below
 each gate one buf_8 drives the leaf buffers, each a buf_4 with at most 8
 registers, and the ungated registers' clusters have buf_4 leaves too; the
 tree builder's own choice for these leaves, the buf_16, took 18 mW while
@@ -592,11 +592,11 @@ Hold delay cells           7 x 54 + 27 flop-driven SRAM inputs,        6,600 um�
 =========================  ==========================================  ==============
 
 The first synthesis fixed the outline, and the die was frozen with the RTL.
-That netlist held 0.80 mm² of standard cells, so at 52% the core took
+That netlist held 0.80 mm² of standard cells (run r01), so at 52% the core took
 (0.80 + 0.70) mm² / 0.52 = 2.89 mm², which was 303 cell rows at the
 2,525.76 um width. The clock gates of release 1.2 take out the hold
 multiplexers of the gated banks, 4,725 cells in all, and its synthesized
-netlist holds 767,520 um² of cells beside 701,993 um² of macros. That fills
+netlist holds 767,520 um² of cells beside 701,993 um² of macros (run r32). That fills
 50.8% of the 303-row core, so release 1.2 keeps the die, the pad ring and
 the core's width and takes the core's height from the same rule:
 1.470 mm² / 0.52 / 2,525.76 um is 1,118.87 um, and 296 rows (1,118.88 um)

@@ -97,6 +97,10 @@ Current density, streaming    32.3%         34.1%
 
 The clock figures are the project's clock check on sign-off's parasitics,
 and the streaming figures are ``make streaming-power`` in the same clone.
+Sign-off's power check splits r32's 38.17 mW into 9.71 mW of clock network,
+9.04 mW of sequential cells, 5.56 mW of combinational cells, 1.02 mW of
+SRAMs and 12.83 mW of pads, and the streaming run its 147.4 mW into 18.33,
+36.38, 30.36, 28.03 and 34.35 mW.
 The clock tree has the same 268 gates, and 2,285 buffers against 2,223
 (tests/power/tree_summary.py: 149, 299, 1,442 and 394 of buf_16, buf_8,
 buf_4 and buf_2, and one delay cell). The clock stage put 389 delay buffers

@@ -37,7 +37,7 @@ same draw and the same five survivors::
     SIGNOFF FAIL gaura_wpmr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The scan, four-state, clock and layout checks and the survivor proofs
-passed. The stricter antenna deck failed, for the first time since r25::
+passed (mutant 4 proved in 380 s). The stricter antenna deck failed, for the first time since r25::
 
     antenna: deck finished in 1855 s
     antenna: 45 rule categories, 14 markers
@@ -47,7 +47,8 @@ passed. The stricter antenna deck failed, for the first time since r25::
 
 The 14 markers lie on two nets, each marked on every layer from the one
 that first crosses the limit upwards. The D input of
-u_eq.update_odd[4] (net _19343_) reaches 200.48 on Metal3 against 200, and
+u_eq.update_odd[4] (net _19343_) reaches 200.48 on Metal3 against 200 (200.68
+from Metal4 upwards), and
 the input of buffer fanout12823 (net net12823) 213.0 at TopMetal1, where
 177.9 comes from Metal1 to Metal5 and 35.1 from TopMetal1, on which its
 driver joins. OpenROAD's check_antennas, which the route stage repairs to

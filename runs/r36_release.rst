@@ -105,8 +105,81 @@ gates, muxes and SRAM clock pins, against 389. The tree above the gates
 takes 7.26 of the clock network's 9.77 mW. The worst clock-pin slew is at
 register y[2] of the equalizer. The diodes leave the clock nets as they
 were, yet the latest clock pin is 8 ps later than in r35 and the core skew
-15 ps wider. The cause was not traced. The coupling of the rerouted nets
-to clock wires beside them is a likely one, which was not checked.
+15 ps wider. The latest pins are the equalizer's filter_word registers on
+leaf net clknet_2_3__leaf_clk_gated_copy_2. Its wires are the same in both
+DEFs (the NETS sections of r35 and r36 differ in 66 nets, none of them a
+clock net), but in sign-off's slow extraction its capacitance rose from
+73.3 to 78.6 fF, of which 6.6 fF is coupling to net11801. That net drives
+update_error[9] of the equalizer and got eco_diode_29, so the ECO stage
+destroyed and rerouted its wires, and the new route runs beside the leaf
+net. The leaf buffer's delay rose from 0.280 to 0.285 ns and the wire's
+from 12 to 13 ps (report_checks on both layouts with sign-off's slow
+SPEF). The earliest pins, TAPE's clock pins, are 6 ps earlier, because
+the leaf buffer clkbuf_leaf_32_clk_trunk_8 and the buffer above it are
+faster by 4 and 2.5 ps on the same path. Which rerouted net took load off
+their nets was not traced.
+
+Report lines
+------------
+
+The figures that the README, the release notes and the integration notes
+take from r36 come from these lines. Sign-off's report (report.json of the
+release run)::
+
+    coverage   lines_percent 98.46, branches_percent 93.73
+    drc        deck: ran 591 KLayout rules, density
+    slack      setup/scan_shift/slow_1p08V_125C: 29.914 ns, spi_mosi to u_core.u_spi.shift[0]/D
+    slack      output_setup/scan_shift/slow_1p08V_125C: 9.7526 ns, u_core.u_regs.irq/Q to irq
+    slack      output_setup/func/fast_1p32V_m40C: 0.87911 ns, u_core.u_fmt.out_data[7]/Q to out_data[7]
+    size       synth_cells 51295, logic_cells 51252
+    power      clock 9.773, sequential 9.042, combinational 5.561, SRAMs 1.019,
+               pads 12.826, leakage 0.014 mW; total 38.221 mW over 241,566 ns
+
+Yosys's statistics of the synthesized netlist (build/gaura_wpmr/synth)::
+
+    51327 2.39E+06 cells
+
+``make streaming-power`` (its own report.json)::
+
+    clock 18.374, sequential 36.374, combinational 30.366, SRAMs 28.028,
+    pads 34.354 mW; total 147.496 mW over 38,000 ns
+
+The ECO stage's log on the routed and extracted layout, worst SRAM pins
+(0.483 of 0.595 ns is 81%, 12.0 of 64.0 fF is 19%)::
+
+    [INFO FLW-0031] u_core.u_eq.u_tape.u_macro: input slew 0.483 ns of 0.595 ns at B_DIN[14], output load 12.0 fF of 64.0 fF at A_DOUT[2]
+    [INFO FLW-0031] u_core.u_eq.u_slicer.u_train.u_macro: input slew 0.389 ns of 0.595 ns at A_MEN, output load 12.0 fF of 64.0 fF at A_DOUT[8]
+    [INFO FLW-0136] After the routing round: 0 antenna violations, 1 gate pins over 80% of a limit.
+
+``make handoff-check`` in the release clone, run again after the release
+run at commit 04a18ed, passed with the same figures as its first run::
+
+    gaura_wpmr_slow_1p08V_125C.lib: 44 pins, clk insertion 3.023 ns
+    gaura_wpmr_typ_1p20V_25C.lib: 44 pins, clk insertion 1.915 ns
+    gaura_wpmr_fast_1p32V_m40C.lib: 44 pins, clk insertion 1.312 ns
+    Soft outputs     Check       Model       Flat      Diff
+    slow_1p08V_125C  setup    0.250217   0.445510 -0.195293
+    slow_1p08V_125C  hold     5.497337   5.726569 -0.229232
+    PASS handoff-check
+
+``make port-slack`` on the release clone's layout, written after the run
+(the slowest setup and hold path of each interface)::
+
+    port adc      setup slow    16.606 ns  adc_data[0] to u_core.u_capture.sample[0]$_DFF_PN0_/D
+    port adc      hold  slow     1.514 ns  adc_data[5] to u_core.u_capture.sample[5]$_DFF_PN0_/D
+    port spi_in   setup slow     1.758 ns  spi_cs_n to u_core.u_spi.shift[3]$_DFFE_PN0P_/RESET_B
+    port spi_in   setup slow     3.370 ns  spi_mosi to u_core.u_spi.shift[0]$_DFFE_PN0P_/D
+    port spi_miso setup slow    48.166 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
+    port soft     hold  slow     5.727 ns  u_core.u_fmt.out_data[2]$_DFF_PN0_/Q to out_data[2]
+    port adc      hold  fast     1.762 ns  adc_data[4] to u_core.u_capture.sample[4]$_DFF_PN0_/D
+    port spi_miso hold  fast     2.115 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
+
+``make gate-lead`` on the same layout (late arrivals at the slow corner, each
+gate's clock pin against the mean of the registers below it)::
+
+    gates: 268, lead 0.470 to 0.648 ns, median 0.504 ns
+
+Both reports fail on a bad input, shown with a missing SPEF.
 
 Not run
 -------

@@ -10,7 +10,7 @@ CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_OUT := build/checks
 
-.PHONY: check-scan check-xprop check-clocks check-layout check-antenna check-survivors check-trials clock-report
+.PHONY: check-scan check-xprop check-clocks check-layout check-antenna check-survivors check-trials clock-report port-slack gate-lead
 
 # Flush every scan chain of the layout's netlist
 check-scan:
@@ -32,6 +32,23 @@ clock-report:
 	@test -n "$(CLOCK_RUN)" -a -n "$(CLOCK_COMMIT)" || { echo "clock-report: set CLOCK_RUN and CLOCK_COMMIT"; exit 1; }
 	python3 tests/checks/clocks.py --odb $(CHECK_ODB) --spef-dir $(CHECK_SIGNOFF)/parasitics --threads $(THREADS) \
 	  --out $(CHECK_OUT)/clock_report --report runs/reports/clock_report.rst --run $(CLOCK_RUN) --commit $(CLOCK_COMMIT)
+
+# Worst setup and hold slack of each port interface, on the sign-off run's parasitics, one corner a session
+port-slack:
+	@mkdir -p $(CHECK_OUT)/ports
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PORT_CORNER=$${corner%%_*} PORT_ODB=$(CHECK_ODB) PORT_SPEF=$(CHECK_SIGNOFF)/parasitics/$$corner.spef \
+	    openroad -no_init -exit tests/checks/port_slack.tcl > $(CHECK_OUT)/ports/$$corner.log 2>&1 || exit 1; \
+	  grep '^ports:\|^port ' $(CHECK_OUT)/ports/$$corner.log; \
+	done
+
+# Lead of each clock gate's clock pin over the mean of its registers, slow corner
+gate-lead:
+	@mkdir -p $(CHECK_OUT)/gates
+	LEAD_ODB=$(CHECK_ODB) LEAD_SPEF=$(CHECK_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit tests/checks/gate_lead.tcl > $(CHECK_OUT)/gates/gate_lead.log 2>&1 || \
+	  { tail -5 $(CHECK_OUT)/gates/gate_lead.log; exit 1; }
+	grep '^gates:' $(CHECK_OUT)/gates/gate_lead.log
 
 # TopMetal2 spacing in the GDS, and current density from the sign-off run's IR analysis
 check-layout:

@@ -61,10 +61,10 @@ r20), a saving of 14% there.
 | Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
 | Throughput | 4 clocks a sample, 128 a symbol | 4.0, 128.0 | bench workload, r36 |
-| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, one clock less after rst_n | bench r36; latency report r36 |
-| Size | about 31,000 cells | 51,327 cells from Yosys (62,000 planned, bar 93,000) | r36 |
+| Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET, within one clock after rst_n; at most 350.99 over the reset runs | bench r36; latency report r36 |
+| Size | about 31,000 cells | 51,295 cells by sign-off's count (62,000 planned, bar 93,000); Yosys's statistics give 51,327 with the pads and SRAMs | r36 |
 | Core utilization at start | 52% | 52.0% (55.6% once the scan flops are in) | r36 |
-| Setup, slow corner, every mode | 0 ns | +0.442 ns (func and scan_capture), +29.9 ns (scan_shift) | r36 |
+| Setup, slow corner, every mode | 0 ns | +0.442 ns (func and scan_capture); scan_shift +29.9 ns between registers, +9.75 ns at the outputs against the tester's timing | r36 |
 | Hold, every corner and mode | 0 ns | +0.0313 ns (fast, every mode); +0.133 ns at the slow corner | r36 |
 | Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.446 ns (slow), +0.879 ns (fast) | r36 |
 | Core skew across flops and SRAM pins | 0.6 ns | 0.497 ns slow, 0.213 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.097 ns against the clk registers that launch into them | r36 |
@@ -95,7 +95,7 @@ runs/r23_release.rst.
 | Sequential cells | 38.2 mW | 9.0 mW | 9.0 mW |
 | Combinational cells | 5.7 mW | 5.6 mW | 5.6 mW |
 | SRAMs, pads | 1.0 mW, 13.2 mW | 1.0 mW, 12.8 mW | 1.0 mW, 12.8 mW |
-| Synthesized cells | 56,052 | 51,327 | 51,327 |
+| Synthesized cells (Yosys's statistics) | 56,052 | 51,327 | 51,327 |
 | Cell area (standard cells) | 1.097 mm2 | 1.042 mm2 | 1.044 mm2 |
 | Wire length | 2.845 m | 2.667 m | 2.668 m |
 | Setup, slow: internal, soft outputs | +0.428 ns, +0.320 ns | +0.374 ns, +0.445 ns | +0.442 ns, +0.446 ns |
@@ -143,8 +143,8 @@ built, never committed.
 | Manifest | manifest.txt | lists every file with its corner or mode and size |
 
 In release run r36's clone, after the release run, `make handoff` built
-every view and `make handoff-check` passed at commit 04a18ed, as it did on
-the layouts of r12, r15, r19, r23, r25, r27 and r32. OpenSTA on the physical
+every view and `make handoff-check` passed at commit 04a18ed, as it did in
+release runs r15, r27, r30 and r31 (their records). OpenSTA on the physical
 netlist with the shipped SDC and SPEF gave sign-off's worst setup and hold
 slack in all nine mode and corner pairs to within 1 fs, the LEF's size
 (3306.0 x 2000.0 um) and 44 pins agree with the GDS, and each Liberty model
@@ -183,7 +183,7 @@ passes unchanged.
 | Item | Value |
 |---|---|
 | TAPS | 8 (6 to 8 build; see below) |
-| Synthesized cells | 51,327 without ABC buffers (release 1.1: 56,052) |
+| Synthesized cells | 51,327 in Yosys's statistics, pads and SRAMs included, without ABC buffers (release 1.1: 56,052); 51,295 by sign-off's count |
 | Synthesized area | 2.39 mm2 with pads and macros; about 0.77 mm2 of standard cells |
 | Core | 2525.76 x 1118.88 um at (390.24, 442.26), 2.826 mm2, 296 rows since release 1.2 (303 at the freeze) |
 | Die | 3306 x 2000 um, 6.612 mm2, frozen |
@@ -237,8 +237,8 @@ Closed:
 - Clock leaves sized to their loads (run r22): buf_4 leaves below the gates
   and in the ungated tree's clusters, and a buf_8 after each gate, where
   the tree builder put buf_16. The clock network takes 9.8 mW at the
-  workload and 18.4 mW while streaming in r36 (9.4 and 18.0 mW in r25),
-  against 13.9 and 32.7 mW in r19.
+  workload and 18.4 mW while streaming in r36 (9.4 and 18.0 mW in r23,
+  the first release run with them), against 13.9 and 32.7 mW in r19.
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
   2,450 ns, alone, together and with rst_n, in mid-traffic.
@@ -328,11 +328,11 @@ Open (signoff/pending):
   locked, and an extra bench does not count at a release, so no test of the
   project's can catch them there. Run r20 repeated the check with the
   installed command (1.6d), the release runs r23, r25, r27, r30, r31, r32,
-  r35 and r36
-  ran it again, and so did runs of the mutant check alone on commits 126e79c,
-  6821096 and d12fd27 (the last in 3 min 55 s, with the command unchanged
-  since r20): the same draw, the same survivors and the same three other
-  mutants proved equivalent by the command each time. The command's guide
+  r35 and r36 ran it again, and so did runs of the mutant check alone on
+  commits 126e79c, 6821096, d12fd27 and 7dbf2ea (the last in 5 min 38 s at
+  4 jobs, with the command unchanged since r20): the same draw, the same
+  survivors and the same three other mutants proved equivalent by the
+  command each time. The command's guide
   gives the proof about a minute, while the command line of each survivor's
   proof holds it to 20 CPU seconds (prlimit --cpu=20), and each proof log is
   empty. Two trials that also held the gates' SCE pin, and then the scan_en
@@ -358,10 +358,9 @@ Open (signoff/pending):
   copies read the same values from their outputs. The clock gates are
   modelled as a latch and an AND, and rst_n acts at clock edges. Two trials
   in the same scopes widen a gate's enable to a wrong branch, and the check
-  fails unless each gives a counterexample (in steps 16 and 5). The check
-  took 8 min 38 s at 4 jobs in the working checkout, mutant 4 taking 518 s
-  of it, and mutant 4 took 369 s in release run r30, against a limit of
-  1,800 s a proof. With scan_en left free the three proofs fail within 19
+  fails unless each gives a counterexample (in steps 16 and 5). Mutant 4's
+  proof is the longest, 369 s in release run r30 and 508 s in r36, against
+  a limit of 1,800 s a proof. With scan_en left free the three proofs fail within 19
   cycles, because at RTL scan_en only opens every gate, and a pulse then
   copies the pending register of the branch that in_index names into every
   job queue slot. In the netlist scan_en shifts the chains instead, where
@@ -413,8 +412,8 @@ Weaknesses found and not yet answered:
 - The clock gates themselves save little while the chip streams. Over the
   streaming part of the workload run, r19, with the gates and the tree
   builder's buf_16 leaves, took 161.9 mW against release 1.1's 172.3 mW
-  (run r20); most of release 1.2's saving there, 14.9 of 25.3 mW, comes from
-  the smaller leaves of r23. The MAC, operand and equalizer pipeline gates
+  (run r20); most of release 1.2's saving there, 14.4 of 24.8 mW in r36,
+  comes after r19, mostly from the smaller leaves of r23. The MAC, operand and equalizer pipeline gates
   open in every streaming clock and most other gates in a large share of
   them, and the registers' own clock pins take most of the 36.4 mW of the
   sequential cells while streaming.
@@ -481,6 +480,9 @@ four-state and antenna checks and the survivor proofs, the whole sign-off
 run, and then the clock and layout checks on its parasitics and currents. `make release` does the same with
 sign-off's release bars, under which any open item fails, and
 `make signoff RECORD=1` writes the run's figures to runs/signoff.csv.
+`make port-slack` and `make gate-lead`, after `make signoff`, report the
+worst slack of each port interface and each clock gate's lead over its
+registers on the sign-off run's parasitics.
 `make streaming-power`, after `make signoff`, gives the power, IR drop and
 current density of the built layout over the streaming part of the
 workload run. Set
