@@ -287,8 +287,8 @@ Add a hold multicycle of one clk period from clk to out_clk
 against the out_clk edge that coincides with a launch that never happens.
 ``make handoff-check`` times each model in this way at 10 pF, with the
 functional SDC's 5% derate and its uncertainties (tests/checks/handoff_board.tcl).
-On r27's layout this gives +0.071 ns of setup and +5.642 ns of hold at the
-slow corner, and +0.741 ns and +5.910 ns at the fast corner. These lie 0.08
-to 0.21 ns below sign-off's flat figures, because a model cannot credit the
+On r36's layout this gives +0.250 ns of setup and +5.497 ns of hold at the
+slow corner, and +0.796 ns and +5.866 ns at the fast corner. These lie 0.08
+to 0.23 ns below sign-off's flat figures, because a model cannot credit the
 clock path that out_clk and the soft outputs share inside the chip. The port
-timing table above, which sign-off's flat timing gives, stays the reference.
+timing table above, which the flat timing gives, stays the reference.

@@ -160,6 +160,8 @@ run at commit 04a18ed, passed with the same figures as its first run::
     Soft outputs     Check       Model       Flat      Diff
     slow_1p08V_125C  setup    0.250217   0.445510 -0.195293
     slow_1p08V_125C  hold     5.497337   5.726569 -0.229232
+    fast_1p32V_m40C  setup    0.796146   0.879105 -0.082959
+    fast_1p32V_m40C  hold     5.866093   5.961315 -0.095222
     PASS handoff-check
 
 ``make port-slack`` on the release clone's layout, written after the run
