@@ -158,11 +158,9 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- A second fresh clone (run r34) built r32's databases byte for byte and
-  a GDS equal by strmcmp, but ran no sign-off of its own. No second clone
-  of r36 was built. r36's databases up to routing equal r35's, and its
-  ECO stage at 6 threads on r35's routed database gave r36's final
-  database.
+- A second fresh clone (run r37) built r36's databases byte for byte and
+  a GDS equal by strmcmp, but ran no sign-off of its own, as run r34 did
+  for r32's. r36's databases up to routing also equal r35's.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
   RTL, within their scopes, and the proof of 14 from a start with no

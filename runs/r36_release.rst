@@ -186,8 +186,17 @@ Both reports fail on a bad input, shown with a missing SPEF.
 Not run
 -------
 
-No second clone of r36 was built. ``make handoff``, ``make
-handoff-check``, ``make check-trials``, the clock report, the latency
-report and the pad list ran in the release clone after the release run.
-``.ci/run`` in a fresh clone of the documented head (80240a3), beside a
-copy of the lock and with an empty HOME, passed all 8 steps in 15 min 17 s.
+``make handoff``, ``make handoff-check``, ``make check-trials``, the clock
+report, the latency report and the pad list ran in the release clone after
+the release run. ``.ci/run`` in a fresh clone of the documented head
+(80240a3), beside a copy of the lock and with an empty HOME, passed all 8
+steps in 15 min 17 s.
+
+Afterwards, run r37 cloned the head (7dbf2ea, whose stage inputs equal
+1cf30b9's) into another empty folder beside its own copy of the lock and
+ran ``make final THREADS=8`` in 88 min. Every database from the synthesized
+netlist to 6_final.odb and the DEF equal r36's byte for byte, and KLayout's
+strmcmp finds the two GDS files equal (exit 0, no difference reported), so
+the release figures above repeat from a clean checkout. r37 ran no sign-off
+of its own. ``.ci/run`` in a fresh clone of commit 1bca033, beside a copy
+of the lock and with an empty HOME, passed all 8 steps in 16 min 54 s.

@@ -46,6 +46,7 @@ r33  204bc46  GDS, clock trial      +0.446  0       +0.031   0         not run  
 r34  1d7fa7a  GDS, other clone      +0.374  0       +0.033   0         not run       1.04 mm2   r32_release.rst
 r35  dab0f9f  release, FAIL        +0.446  0       +0.031   0         0             1.04 mm2   r35_release.rst
 r36  04a18ed  release, FAIL        +0.442  0       +0.031   0         0             1.04 mm2   r36_release.rst
+r37  7dbf2ea  GDS, other clone      +0.442  0       +0.031   0         not run       1.04 mm2   r36_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -112,7 +113,9 @@ empty folder, of the commit that takes r33's leaf move into the clock
 stage; it ends as r32 on the sign-off command, but the stricter antenna
 deck marks two nets. r36 adds the ECO stage's diodes on the gate pins near
 an antenna limit and is the release run of that commit from an empty
-folder; it ends as r32, with every own check passing.
+folder; it ends as r32, with every own check passing. r37 is a second
+fresh clone built to the GDS, with r36's databases byte for byte; its row
+gives r36's sign-off figures.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

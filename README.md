@@ -122,7 +122,9 @@ the clock stage, and doc/release_notes.rst what release 1.2 contains and
 what was and was not checked. runs/r27_release.rst, runs/r30_release.rst
 and runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d
 and 0c771cf, whose layout is r25's. Commits after 04a18ed change only
-documents, records and the reports written from r36.
+documents, records, the reports written from r36 and two report targets
+(`make port-slack`, `make gate-lead`), none of them an input of a flow
+stage, and run r37 rebuilt r36's layout from commit 7dbf2ea.
 
 ## Hand-off
 
@@ -251,6 +253,8 @@ Closed:
   the same for r25's build, and run r34 for r32's. In r36 every database
   up to the routed one equals r35's byte for byte, and the ECO stage at 6
   threads on r35's routed database gave r36's ECO and final databases.
+  Run r37, a second fresh clone built to the GDS at 8 threads, gave every
+  database and the DEF of r36 byte for byte and a GDS equal by strmcmp.
 - The clock stage balances the tree through the gates (run r18): core skew
   0.497 ns, insertion 3.174 ns, clk_div2 registers 3.056 ns and out_clk at
   its pad input 3.246 ns at the slow corner in r36.
