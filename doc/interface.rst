@@ -66,14 +66,19 @@ write, bits 6:0 are the register address.
   edge of the transfer and bit 0 on the 32nd. Later bits are 0.
 
 spi_miso is 0 while spi_cs_n is high. The value read is the register's value
-when the address has been received. A read of an unused address returns 0 and
-a write to it is ignored.
+when the read request has crossed into the core, 2 to 3 clk periods after the
+8th rising edge of spi_sclk, so a change within that window may or may not be
+seen. A read of an unused address returns 0 and a write to it is ignored.
+
+rst_n clears the SPI bit counter directly, so a transfer that is open while
+rst_n is low writes nothing. Raise spi_cs_n and start a new transfer after
+rst_n has risen.
 
 Registers
 ---------
 
 All registers are 16 bits and are reset by rst_n only. Fields not listed read
-0.
+0, and registers without a reset value in the table reset to 0x0000.
 
 =======  ===========  ======  ================================================
 Address  Name         Access  Fields

@@ -271,13 +271,26 @@ CTRL.CAP_RESET into adc_clk               Twelve clocks. The bit must be held
                                           and two more to pass the synchronizer.
 FIFO write pointer and capture stage      Cleared at the first adc_clk edge that
                                           sees the synchronized bit.
+Write side's view of the read pointer     About 27 clocks. The cleared write
+                                          pointer takes 2 to 3 clocks to cross
+                                          into clk, the discarding read pointer
+                                          then needs up to 15 steps round the
+                                          ring to reach it, and its new value
+                                          takes two adc_clk periods to cross
+                                          back. Until then the write side can
+                                          read the FIFO as full.
 Restart after CAP_RESET                   None. The synchronized bit falls 2 to
                                           3 adc_clk periods after the CTRL bit,
                                           while the read side keeps discarding
-                                          through the 256-clock sweep, and the
-                                          read pointer reaches the cleared write
-                                          pointer within 15 clocks.
+                                          through the 256-clock sweep.
 ========================================  ======================================
+
+A CAP_RESET of the specified length covers all of these many times over. One
+of 12 or 13 clocks, which only a testbench can make, can release the write
+side while its view of the read pointer is still half a ring away, so that
+it refuses a sample and sets the dropped flag. Both fall inside the sweep,
+whose discarding removes them, so no port shows them (unit bench tb_resets,
+where the run with adc_clk edges on clk edges is a listed miss).
 
 While the datapath is in reset or in the sweep, out_valid is low, the FIFO
 read side discards every sample by moving its read pointer one word a clock
@@ -295,8 +308,13 @@ phase. Reads happen only on clocks where the counter equals the read phase,
 two clocks after the pointer normally changes, so a pointer that resolves one
 clock late is still read in the same slot. The read phase and the divider are
 kept through DP_RESET and CAP_RESET, so latency is the same after every
-restart. Only a new rst_n chooses the read phase again, and it can then differ
-by one clock.
+restart. Only a new rst_n chooses the read phase again. The read clock then
+lies within one clock of the old one against the samples, but the read phase
+field can read another value, because the clock counter restarts with rst_n.
+
+The first word that the write side writes after rst_n or CAP_RESET holds the
+cleared capture register (a zero sample). It always arrives in the sweep,
+which discards it.
 
 After the sweep, the core waits for a read-phase clock on which the FIFO holds
 two or more samples, reads sample 0 there and starts the frame counter. The

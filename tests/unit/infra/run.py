@@ -25,6 +25,7 @@ BENCHES = {
     "sequencer": ["clock_reset", "adc_capture", "sample_fifo", "frame_sequencer", "soft_formatter"],
     "formatter": ["clock_reset", "soft_formatter"],
     "spi": ["spi_slave", "config_regs"],
+    "resets": ["clock_reset", "adc_capture", "sample_fifo", "frame_sequencer", "spi_slave", "config_regs"],
 }
 
 # Each run is a bench and its plusargs. The adc_clk offsets cover all four
@@ -48,7 +49,32 @@ RUNS = [
     ("formatter", "+slot=2"),
     ("formatter", "+slot=3"),
     ("spi", ""),
+    # Reset sweeps over each crossing, with adc_clk edges before, after and on a clk edge
+    ("resets", "+sweep=fifo_pin +adc_offset_ps=1900 +seed=1"),
+    ("resets", "+sweep=fifo_dp +adc_offset_ps=5300 +seed=2"),
+    ("resets", "+sweep=fifo_cap +adc_offset_ps=3800 +seed=3"),
+    ("resets", "+sweep=fifo_both +adc_offset_ps=3700 +seed=4"),
+    ("resets", "+sweep=fifo_dp_short +adc_offset_ps=1900 +seed=5"),
+    ("resets", "+sweep=fifo_cap_short +adc_offset_ps=5300 +seed=6"),
+    ("resets", "+sweep=fifo_cap_short +adc_offset_ps=3750 +seed=6"),
+    ("resets", "+sweep=fifo_both_short +adc_offset_ps=3800 +seed=7"),
+    ("resets", "+sweep=capsync_pin +adc_offset_ps=3700 +seed=8"),
+    ("resets", "+sweep=capsync_dp +adc_offset_ps=1900 +seed=9"),
+    ("resets", "+sweep=spi_pin +seed=10"),
+    ("resets", "+sweep=spi_cs +seed=11"),
+    ("resets", "+sweep=spi_pin_cs +seed=12"),
+    ("resets", "+sweep=spi_dp +seed=13"),
 ]
+
+# Runs that fail on the design as it stands, each with its reason. They still
+# run, a failure is printed as a listed miss, and a pass fails the script so
+# that the entry is taken out.
+LISTED_MISSES = {
+    ("resets", "+sweep=fifo_cap_short +adc_offset_ps=3750 +seed=6"):
+        "a CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns, with adc_clk edges on clk "
+        "edges, lets the write side restart while the read side is still discarding round the ring, so it "
+        "reads the FIFO as full and refuses a sample inside the sweep",
+}
 
 # Faults that the benches must catch: module, text, replacement, bench, plusargs
 MUTANTS = [
@@ -88,6 +114,26 @@ MUTANTS = [
      "      sticky <= (sticky & ~req_data[2:0]) | {ev_adc_ovr, ev_underflow, ev_overflow};",
      "      sticky <= sticky & ~req_data[2:0];",
      "spi", ""),
+    ("response toggle kept through rst_n", "config_regs",
+     "      req_seen   <= 1'b0;\n      rsp_toggle <= 1'b0;\n",
+     "      req_seen   <= 1'b0;\n",
+     "resets", "+sweep=spi_pin +seed=10"),
+    ("request toggle kept through rst_n", "spi_slave",
+     "    if (!rst_n) begin\n      req_toggle <= 1'b0;\n    end else if",
+     "    if (!rst_n) begin\n    end else if",
+     "resets", "+sweep=spi_pin_cs +seed=12"),
+    ("write pointer kept through CAP_RESET", "sample_fifo",
+     "    end else if (cap_clear) begin\n      wr_bin  <= 4'd0;\n      wr_gray <= 4'd0;\n      dropped <= 1'b0;\n",
+     "    end else if (1'b0) begin\n",
+     "resets", "+sweep=fifo_cap_short +adc_offset_ps=5300 +seed=6"),
+    ("capture stage kept through CAP_RESET", "adc_capture",
+     "    end else if (cap_clear) begin\n      sample     <= 12'd0;\n      sample_ovr <= 1'b0;\n",
+     "    end else if (1'b0) begin\n",
+     "resets", "+sweep=fifo_cap_short +adc_offset_ps=5300 +seed=6"),
+    ("CAP_RESET without a datapath restart", "frame_sequencer",
+     "  assign restart = ctrl_dp_reset || ctrl_cap_reset;",
+     "  assign restart = ctrl_dp_reset;",
+     "resets", "+sweep=fifo_cap +adc_offset_ps=3800 +seed=3"),
 ]
 
 
@@ -127,6 +173,7 @@ def run_bench(bench, image, plusargs, log):
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     failed = []
+    listed = []
 
     # Build each bench once
     for bench in BENCHES:
@@ -140,11 +187,19 @@ def main():
             continue
         output, passed = run_bench(bench, BUILD / f"{bench}.vvp", plusargs, BUILD / f"run{number}.log")
         for line in output.splitlines():
-            if line.startswith("  start 1:") or "clocks after its soft_valid" in line:
+            if line.startswith(("  start 1:", "  summary:")) or "clocks after its soft_valid" in line:
                 print(f"    {line.strip()}")
-        print(f"{'pass' if passed else 'FAIL'}  tb_{bench} {plusargs}", flush=True)
-        if not passed:
-            failed.append(f"tb_{bench} {plusargs}")
+        reason = LISTED_MISSES.get((bench, plusargs))
+        if reason is None:
+            print(f"{'pass' if passed else 'FAIL'}  tb_{bench} {plusargs}", flush=True)
+            if not passed:
+                failed.append(f"tb_{bench} {plusargs}")
+        elif passed:
+            print(f"FAIL  tb_{bench} {plusargs} passes, so take it off the listed misses", flush=True)
+            failed.append(f"tb_{bench} {plusargs} listed but passing")
+        else:
+            print(f"miss  tb_{bench} {plusargs} (listed: {reason})", flush=True)
+            listed.append(f"tb_{bench} {plusargs}")
 
     # Check that the benches catch known faults
     for number, (title, module, text, replacement, bench, plusargs) in enumerate(MUTANTS):
@@ -166,7 +221,9 @@ def main():
         if not caught:
             failed.append(f"mutant {title}")
 
-    print(f"{len(RUNS)} runs, {len(MUTANTS)} mutants, {len(failed)} failed")
+    print(f"{len(RUNS)} runs, {len(MUTANTS)} mutants, {len(failed)} failed, {len(listed)} listed misses")
+    for item in listed:
+        print(f"  listed miss: {item}")
     for item in failed:
         print(f"  failed: {item}")
     print("FAIL" if failed else "PASS")

@@ -241,6 +241,16 @@ Closed:
   the tree builder put buf_16. The clock network takes 9.8 mW at the
   workload and 18.4 mW while streaming in r36 (9.4 and 18.0 mW in r23,
   the first release run with them), against 13.9 and 32.7 mW in r19.
+- Resets in each cycle of a transfer between clocks (unit bench
+  tests/unit/infra/tb_resets.sv, 14 runs in `make unit`): from random
+  register and FIFO states, rst_n, DP_RESET, CAP_RESET, both, and spi_cs_n
+  are asserted at every clock of a sample's path through the FIFO (32
+  offsets), around CAP_RESET's synchronizer (29) and around the SPI
+  request and response toggles (37 transfers a run, 123 for the datapath
+  resets), each at its minimum length and also at 16 clk and 3 adc_clk
+  periods, with a checked access in the first cycle after each. Five
+  mutants of the reset paths are caught. One run is a listed miss (see the
+  weaknesses).
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
   2,450 ns, alone, together and with rst_n, in mid-traffic.
@@ -428,6 +438,14 @@ Weaknesses found and not yet answered:
   nets that the deck marked in r35, but the 80% was chosen from those two
   nets alone, and after the ECO stage's routing round one gate pin in r36
   is over 80% again without a diode (the deck passes it).
+- A CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns and
+  made only by the unit bench, with adc_clk edges on clk edges, releases the
+  FIFO's write side while its view of the read pointer is still half a ring
+  away. The write side then refuses a sample and sets the dropped flag
+  inside the sweep, which discards both, so no port shows it. The run
+  `+sweep=fifo_cap_short +adc_offset_ps=3750` of tb_resets fails on it and
+  stays in `make unit` as a listed miss. The specification's resets
+  section gives the 27 clocks that the write side's view needs.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
