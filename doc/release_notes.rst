@@ -20,7 +20,9 @@ core of the RTL freeze, at 50.8%), ended the same way, and so did r27, r30
 and r31 (commits bfaf666, 8acfe2d and 0c771cf), which rebuilt r25's layout
 byte for byte, r27 with the antenna check and the new hand-off models below,
 r30 with the own proof of three mutant survivors and r31 with that of a
-fourth.
+fourth. After r36, a unit bench of the resets added a second open item, a
+listed miss with a CAP_RESET shorter than the specified length that no port
+shows (Known weaknesses). It changes no RTL.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,6 +151,10 @@ empty build folder (runs/r36_release.rst).
   sign-off result.
 - In the working folder: ``make ci``, with the unit tests of the gates and
   their failing trials.
+- After r36, in the working folder: the unit bench tb_resets (``make
+  unit``), which asserts each reset in each cycle of each transfer between
+  clocks from random states, and ``make port-slack`` and ``make gate-lead``
+  on r36's layout.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +190,11 @@ sign-off's port skew in r36), the divider left out of the core skew, the
 larger clock tree above the gates (7.3 mW of the clock network's 9.8 mW),
 the small share of the streaming saving that the gates themselves give,
 the antenna margin of the ECO stage, the MAC gates' three clocks into
-DP_RESET, and the others that release 1.1 listed.
+DP_RESET, and the others that release 1.1 listed. A CAP_RESET of 12 or 13
+clocks, below the specified 2,450 ns and made only by the unit bench, lets
+the FIFO's write side refuse a sample inside the sweep when adc_clk edges
+fall on clk edges. No port shows it, and the run stays in ``make unit`` as
+a listed miss and in signoff/pending.
 
 Release 1.1
 -----------

@@ -33,7 +33,10 @@ them, and every own check passed: floorplan (with no listed miss), scan
 shift, four-state, clocks with the SRAM table, TopMetal2 spacing, current
 density, the stricter antenna check (0 markers) and the survivor proofs.
 The figures below are r36's. Release 1.1 at commit f2cd68c (run r15)
-remains the signed-off release.
+remains the signed-off release. After r36, a unit bench that asserts every
+reset in each cycle of each transfer between clocks added a second open
+item, a listed miss below the specified CAP_RESET length that no port
+shows (see Open). It changes no RTL, so r36's layout and figures stand.
 
 r36 moves the clock tree's far leaves back to their registers, which takes
 the worst clock-pin slew from 145.8 to 120.0 ps, and puts antenna diodes
@@ -249,8 +252,8 @@ Closed:
   request and response toggles (37 transfers a run, 123 for the datapath
   resets), each at its minimum length and also at 16 clk and 3 adc_clk
   periods, with a checked access in the first cycle after each. Five
-  mutants of the reset paths are caught. One run is a listed miss (see the
-  weaknesses).
+  mutants of the reset paths are caught. One run is a listed miss (see
+  Open).
 - Chip testbench: ten runs, all passing on the RTL and in gate-level
   simulation; DP_RESET and CAP_RESET are held for exactly their minimum of
   2,450 ns, alone, together and with rst_n, in mid-traffic.
@@ -402,6 +405,15 @@ Open (signoff/pending):
   the register does. Each of the two takes about 2 s. Release runs r31,
   r32, r35 and r36 ran the whole check beside the sign-off command, with
   mutant 4's proof at 576, 608, 380 and 508 s.
+- A CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns and
+  made only by the unit bench, with adc_clk edges on clk edges, releases the
+  FIFO's write side while its view of the read pointer is still half a ring
+  away. The write side then refuses a sample and sets the dropped flag
+  inside the sweep, which discards both, so no port shows it. The run
+  `+sweep=fifo_cap_short +adc_offset_ps=3750` of tb_resets fails on it and
+  stays in `make unit` as a listed miss, and in signoff/pending under the
+  project's own key unit-resets-cap-short. The specification's resets
+  section gives the 27 clocks that the write side's view needs.
 
 Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
@@ -438,14 +450,6 @@ Weaknesses found and not yet answered:
   nets that the deck marked in r35, but the 80% was chosen from those two
   nets alone, and after the ECO stage's routing round one gate pin in r36
   is over 80% again without a diode (the deck passes it).
-- A CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns and
-  made only by the unit bench, with adc_clk edges on clk edges, releases the
-  FIFO's write side while its view of the read pointer is still half a ring
-  away. The write side then refuses a sample and sets the dropped flag
-  inside the sweep, which discards both, so no port shows it. The run
-  `+sweep=fifo_cap_short +adc_offset_ps=3750` of tb_resets fails on it and
-  stays in `make unit` as a listed miss. The specification's resets
-  section gives the 27 clocks that the write side's view needs.
 - The MAC gates stay open for up to three clocks after dp_rst rises, since
   the count of steps in flight is not cleared by dp_rst (design review G7).
 - The ECO stage's edits and its routing round are separate sessions, and
