@@ -16,7 +16,9 @@ and release 1.1's clock report, before their trial clock stage, and gave G1
 to G8. The lower core of release 1.2, which takes the starting utilization
 back to 52% in the same die, was reviewed in the same way on its placement
 and clock stages, and gave O1 and O2, and its release run r32 one more
-(O3), whose fix release runs r35 and r36 take. Every fix below is part of the
+(O3), whose fix release runs r35 and r36 take. The unit bench that asserts
+each reset in each cycle of each transfer between clocks found U1 after r36.
+Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -425,3 +427,17 @@ specification, and the table names the test or run that shows it holds.
        r33, in the flow from release run r35). The worst clock-pin slew is
        then 120.0 ps, at register y[2] of the equalizer.
      - Sign-off's clock slew items in release runs r35 and r36; run r33.
+   * - U1
+     - A CAP_RESET of 12 clocks (three adc_clk periods), with adc_clk edges
+       on clk edges, releases the FIFO's write side 7 clocks after it
+       cleared its pointer, while the discarding read pointer is still half
+       a ring away. The write side reads the FIFO as full and refuses the
+       next sample, 7.5 ns after its reset has ended.
+     - minor
+     - None in the RTL. The specified minimum is 2,450 ns, the shortest that
+       two SPI writes make, and covers the 27 clocks that the write side's
+       view of the read pointer needs many times over. The refused sample
+       and its dropped flag fall inside the sweep, which discards them. The
+       specification's resets table gives the 27 clocks, where it said 15.
+     - Unit bench tb_resets: the CAP_RESET sweeps at 2,450 ns pass, and the
+       12-clock sweep with coincident edges is a listed miss.
