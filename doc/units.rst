@@ -58,7 +58,8 @@ sync_2ff            two flops, kept by name             one-bit synchronizer
                                                         ``u_stage2``)
 reset_sync          two flops, async assert             reset synchronizer,
                                                         bypassed in test mode
-pad_in, pad_out     sg13g2_IOPadIn, sg13g2_IOPadOut16mA  I/O pads
+pad_in, pad_out     sg13g2_IOPadIn,                     I/O pads
+                    sg13g2_IOPadOut16mA
 ==================  ==================================  ======================
 
 Resets inside the core

@@ -77,7 +77,7 @@ Clock network                       r15           r19
 Clock gates                         5             268
 Buffers: buf_16                     1,312         1,854
 Buffers: buf_8, buf_4, buf_2        39, 1, 5      27, 1, 263
-Delay cell ahead of the out_clk pad 1             1
+Delay cell before the out_clk pad   1             1
 Leaf buffers (drive only sinks)     975           1,419
 Cells from the clk pad to a sink    12 to 18      12 to 21
 Power of the clock cells            36.3 mW       13.9 mW
@@ -108,16 +108,16 @@ Worst clock-pin slew (typical)  129 ps       75 ps
 Power
 -----
 
-====================  ========  ========
-Power at the workload r15       r19
-====================  ========  ========
-Clock network         36.3 mW   13.9 mW
-Sequential cells      38.2 mW   9.1 mW
-Combinational cells   5.7 mW    5.5 mW
-SRAMs                 1.0 mW    1.0 mW
-Pads                  13.2 mW   12.8 mW
-Total                 94.3 mW   42.3 mW
-====================  ========  ========
+=====================  ========  ========
+Power at the workload  r15       r19
+=====================  ========  ========
+Clock network          36.3 mW   13.9 mW
+Sequential cells       38.2 mW   9.1 mW
+Combinational cells    5.7 mW    5.5 mW
+SRAMs                  1.0 mW    1.0 mW
+Pads                   13.2 mW   12.8 mW
+Total                  94.3 mW   42.3 mW
+=====================  ========  ========
 
 Run r17 expected 45 to 50 mW. The figure is an estimate at the typical
 corner from the workload run without cell delays, 81% of which is spent in

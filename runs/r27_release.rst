@@ -121,7 +121,7 @@ out_clk's arc related to itself and on the ten soft outputs without arcs.
 ============================  ======================  ======================
 Liberty model, slow corner    r25                     r27
 ============================  ======================  ======================
-out_clk                       arcs related to out_clk rising_edge from clk
+out_clk                       related to out_clk      rising_edge from clk
 out_data, out_valid, out_sos  no arcs                 rising_edge from clk
 clk insertion                 2.905 ns                2.905 ns
 ============================  ======================  ======================

@@ -42,11 +42,11 @@ r29  24f472e  current density      n/a     n/a     n/a      n/a       n/a       
 r30  8acfe2d  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r30_release.rst
 r31  0c771cf  release, FAIL        +0.250  0       +0.032   0         0             1.04 mm2   r31_release.rst
 r32  204bc46  release, FAIL        +0.374  0       +0.033   0         0             1.04 mm2   r32_release.rst
-r33  204bc46  GDS, clock trial      +0.446  0       +0.031   0         not run       1.04 mm2   r33_leaf_trial.rst
-r34  1d7fa7a  GDS, other clone      +0.374  0       +0.033   0         not run       1.04 mm2   r32_release.rst
+r33  204bc46  GDS, clock trial     +0.446  0       +0.031   0         not run       1.04 mm2   r33_leaf_trial.rst
+r34  1d7fa7a  GDS, other clone     +0.374  0       +0.033   0         not run       1.04 mm2   r32_release.rst
 r35  dab0f9f  release, FAIL        +0.446  0       +0.031   0         0             1.04 mm2   r35_release.rst
 r36  04a18ed  release, FAIL        +0.442  0       +0.031   0         0             1.04 mm2   r36_release.rst
-r37  7dbf2ea  GDS, other clone      +0.442  0       +0.031   0         not run       1.04 mm2   r36_release.rst
+r37  7dbf2ea  GDS, other clone     +0.442  0       +0.031   0         not run       1.04 mm2   r36_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
