@@ -105,7 +105,8 @@ Address  Name         Access  Fields
 0x0D     TRAIN_DATA   W       writes TRAIN[TRAIN_ADDR], then TRAIN_ADDR + 1
 =======  ===========  ======  ================================================
 
-irq is high while ``STATUS[2:0] & IRQ_EN[2:0]`` is not zero.
+irq is high while ``STATUS[2:0] & IRQ_EN[2:0]`` is not zero, one clk period
+after either changes.
 
 CTRL resets to 0x0001, so after rst_n the datapath stays in reset until you
 have written the configuration and the training sequence and cleared
@@ -147,4 +148,36 @@ Delay-line write and read of one address   Never in one clock: the newest word
                                            word after that word's last read.
 SPI read of STATUS in the clock that a     The read returns the value before or
 sticky bit is set                          after the event; the bit is not lost.
+CTRL write while DP_RESET or CAP_RESET is  The datapath stays in reset while
+set                                        either bit is 1 and restarts once,
+                                           at the write that clears the last.
+DP_RESET or CAP_RESET set in the sweep     Cannot meet. The sweep ends 258
+                                           clocks after the release and the
+                                           next write lands 325 or more after.
+MU, SLICE, CONST, TRAIN_START or           The symbol uses the old or the new
+TRAIN_LEN write at a symbol start          value; the order is free.
+STATUS write 1 to clear of one bit as an   The written bit clears and the
+event sets another                         event's bit is set.
+Several events on sticky bits in one       Each bit is set. One write of 1
+clock or before a clear                    clears it.
+Restart landing as a sample read sets a    The bit may or may not be set; the
+sticky bit                                 order is free.
+Write to ID, STATUS[15:3] or unlisted      Ignored.
+bits
+Read of TRAIN_DATA, or of any register     TRAIN_DATA reads 0. No read changes
+                                           a register.
+TRAIN_DATA write at TRAIN_ADDR 0xFF        TRAIN_ADDR wraps to 0x00.
+TRAIN_ADDR write or read while a TRAIN     The word keeps its address; a read
+word waits                                 returns the advanced one. The wait
+                                           is 4 clocks at most.
+SPI access after a write of the same       Sees the write. The next request
+register                                   crosses 850 ns or more after the
+                                           24th bit.
+rst_n while a TRAIN word waits or is       The word can be lost or undefined.
+written                                    Write the sequence again after
+                                           rst_n.
 =========================================  ====================================
+
+The unit benches tb_spi and tb_regs check every row except those of a
+symbol start, a restart that lands on a sample read, and rst_n during a
+TRAIN write.

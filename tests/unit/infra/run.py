@@ -18,6 +18,12 @@ CELLS = [
     KIT / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
+# The single-port TRAIN macro, only for benches that hold the slicer
+TRAIN_CELLS = [
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
 WRAPPERS = ["clock_gate", "clock_mux", "clock_buf", "clock_inv", "sync_2ff", "reset_sync", "sram_2p_256x32"]
 
 BENCHES = {
@@ -25,6 +31,7 @@ BENCHES = {
     "sequencer": ["clock_reset", "adc_capture", "sample_fifo", "frame_sequencer", "soft_formatter"],
     "formatter": ["clock_reset", "soft_formatter"],
     "spi": ["spi_slave", "config_regs"],
+    "regs": ["spi_slave", "config_regs", "frame_sequencer", "pam_slicer", "sram_1p_256x16"],
     "resets": ["clock_reset", "adc_capture", "sample_fifo", "frame_sequencer", "spi_slave", "config_regs"],
 }
 
@@ -49,6 +56,7 @@ RUNS = [
     ("formatter", "+slot=2"),
     ("formatter", "+slot=3"),
     ("spi", ""),
+    ("regs", ""),
     # Reset sweeps over each crossing, with adc_clk edges before, after and on a clk edge
     ("resets", "+sweep=fifo_pin +adc_offset_ps=1900 +seed=1"),
     ("resets", "+sweep=fifo_dp +adc_offset_ps=5300 +seed=2"),
@@ -134,6 +142,22 @@ MUTANTS = [
      "  assign restart = ctrl_dp_reset || ctrl_cap_reset;",
      "  assign restart = ctrl_dp_reset;",
      "resets", "+sweep=fifo_cap +adc_offset_ps=3800 +seed=3"),
+    ("TRAIN_ADDR stops at 0xFF", "config_regs",
+     "        train_addr <= train_addr + 8'd1;",
+     "        train_addr <= train_addr + {7'd0, train_addr != 8'hff};",
+     "spi", ""),
+    ("host TRAIN write in a slicer read clock", "pam_slicer",
+     "  assign train_write = train_wr_req && !train_read && !ram_write && !train_wr_ack;",
+     "  assign train_write = train_wr_req && !ram_write && !train_wr_ack;",
+     "regs", ""),
+    ("register clock opened by reads", "config_regs",
+     "  assign cfg_enable = write_act || !rst_clk_n;",
+     "  assign cfg_enable = act || !rst_clk_n;",
+     "regs", ""),
+    ("datapath released while both reset bits are set", "frame_sequencer",
+     "  assign restart = ctrl_dp_reset || ctrl_cap_reset;",
+     "  assign restart = ctrl_dp_reset ^ ctrl_cap_reset;",
+     "regs", ""),
 ]
 
 
@@ -144,6 +168,8 @@ def sources(bench, replaced=None):
             files.append(replaced[name])
         else:
             files.append(ROOT / "rtl" / f"{name}.sv")
+    if "sram_1p_256x16" in BENCHES[bench]:
+        files += TRAIN_CELLS
     return files + CELLS
 
 

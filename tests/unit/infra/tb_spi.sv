@@ -292,6 +292,27 @@ module tb_spi;
     read_reg(7'h0d, value);
     expect16("TRAIN_DATA reads 0", value, 16'h0000);
 
+    // Wrap at 0xFF, then move TRAIN_ADDR while that word still waits for the slicer
+    write_reg(7'h0c, 16'h00ff);
+    write_reg(7'h0d, 16'hbeef);
+    if (!train_wr_req || train_wr_addr != 8'hff || train_wr_data != 16'hbeef) fail("TRAIN write at 0xFF not posted");
+    read_reg(7'h0c, value);
+    expect16("TRAIN_ADDR with the write at 0xFF waiting", value, 16'h0000);
+    write_reg(7'h0c, 16'h0040);
+    if (!train_wr_req || train_wr_addr != 8'hff || train_wr_data != 16'hbeef) fail("waiting TRAIN write moved by TRAIN_ADDR");
+    read_reg(7'h0c, value);
+    expect16("TRAIN_ADDR written while a TRAIN write waits", value, 16'h0040);
+    train_wr_ack = 1'b1;
+    @(negedge clk);
+    train_wr_ack = 1'b0;
+    @(negedge clk);
+    if (train_wr_req) fail("TRAIN request held after its ack");
+    write_reg(7'h0d, 16'h0bad);
+    if (!train_wr_req || train_wr_addr != 8'h40) fail("TRAIN write after a TRAIN_ADDR write not at the new address");
+    train_wr_ack = 1'b1;
+    @(negedge clk);
+    train_wr_ack = 1'b0;
+
     // In test mode spi_cs_n no longer clears the counter
     $display("  test mode");
     test_mode = 1'b1;

@@ -244,6 +244,10 @@ Closed:
   the tree builder put buf_16. The clock network takes 9.8 mW at the
   workload and 18.4 mW while streaming in r36 (9.4 and 18.0 mW in r23,
   the first release run with them), against 13.9 and 32.7 mW in r19.
+- Requests that meet on one register or memory (doc/interface.rst): the
+  unit benches tb_spi and tb_regs check the outcome of each case in its
+  table but three (a write at a symbol start, a restart on a sample read,
+  rst_n during a TRAIN write), and catch four mutants of them.
 - Resets in each cycle of a transfer between clocks (unit bench
   tests/unit/infra/tb_resets.sv, 14 runs in `make unit`): from random
   register and FIFO states, rst_n, DP_RESET, CAP_RESET, both, and spi_cs_n
