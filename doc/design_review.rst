@@ -321,7 +321,7 @@ specification, and the table names the test or run that shows it holds.
      - The clock stage splits each gate's registers into groups of at most
        32 by place, each behind a copy of the gate, so that every gate leads
        its registers by about the same time (0.47 to 0.65 ns at the slow
-       corner in release run r36). The tree builder then
+       corner, ``make gate-lead`` on r36's layout). The tree builder then
        balances the gates as sinks, and delay buffers ahead of each gate and
        at the root of the ungated tree bring every group to the latest
        one's mean. The ten latest gates take their clock one level higher
@@ -431,8 +431,9 @@ specification, and the table names the test or run that shows it holds.
      - A CAP_RESET of 12 clocks (three adc_clk periods), with adc_clk edges
        on clk edges, releases the FIFO's write side 7 clocks after it
        cleared its pointer, while the discarding read pointer is still half
-       a ring away. The write side reads the FIFO as full and refuses the
-       next sample, 7.5 ns after its reset has ended.
+       a ring away. The write side reads the FIFO as full and refuses a
+       sample 7.5 ns after its reset has ended, and in another trial of the
+       same run 22.5 ns after. Pulses of up to 15 clocks do the same.
      - minor
      - None in the RTL. The specified minimum is 2,450 ns, the shortest that
        two SPI writes make, and covers the 27 clocks that the write side's
@@ -440,4 +441,5 @@ specification, and the table names the test or run that shows it holds.
        and its dropped flag fall inside the sweep, which discards them. The
        specification's resets table gives the 27 clocks, where it said 15.
      - Unit bench tb_resets: the CAP_RESET sweeps at 2,450 ns pass, and the
-       12-clock sweep with coincident edges is a listed miss.
+       12-clock sweep with coincident edges is a listed miss, and the
+       16-clock sweep passes.

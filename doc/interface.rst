@@ -70,9 +70,10 @@ when the read request has crossed into the core, 2 to 3 clk periods after the
 8th rising edge of spi_sclk, so a change within that window may or may not be
 seen. A read of an unused address returns 0 and a write to it is ignored.
 
-rst_n clears the SPI bit counter directly, so a transfer that is open while
-rst_n is low writes nothing. Raise spi_cs_n and start a new transfer after
-rst_n has risen.
+rst_n holds the SPI bit counter at 0, and counting starts again at the first
+rising edge of spi_sclk after rst_n rises. The edges of a transfer that come
+while rst_n is low are lost, and those after it are taken as a new transfer,
+so raise spi_cs_n and start a new transfer after rst_n has risen.
 
 Registers
 ---------
@@ -160,24 +161,26 @@ STATUS write 1 to clear of one bit as an   The written bit clears and the
 event sets another                         event's bit is set.
 Several events on sticky bits in one       Each bit is set. One write of 1
 clock or before a clear                    clears it.
-Restart landing as a sample read sets a    The bit may or may not be set; the
-sticky bit                                 order is free.
+A restart in the clock that a sample      The bit may or may not be set; the
+read sets a sticky bit                     order is free.
 Write to ID, STATUS[15:3] or unlisted      Ignored.
 bits
 Read of TRAIN_DATA, or of any register     TRAIN_DATA reads 0. No read changes
                                            a register.
 TRAIN_DATA write at TRAIN_ADDR 0xFF        TRAIN_ADDR wraps to 0x00.
-TRAIN_ADDR write or read while a TRAIN     The word keeps its address; a read
-word waits                                 returns the advanced one. The wait
-                                           is 4 clocks at most.
+TRAIN_ADDR write or read while a TRAIN     Cannot meet, because a word waits
+word waits                                 4 clocks at most. If they met, the
+                                           word would keep its address and a
+                                           read would return the advanced one.
 SPI access after a write of the same       Sees the write. The next request
-register                                   crosses 850 ns or more after the
-                                           24th bit.
+register                                   is launched 850 ns or more after
+                                           the 24th bit.
 rst_n while a TRAIN word waits or is       The word can be lost or undefined.
 written                                    Write the sequence again after
                                            rst_n.
 =========================================  ====================================
 
-The unit benches tb_spi and tb_regs check every row except those of a
-symbol start, a restart that lands on a sample read, and rst_n during a
-TRAIN write.
+The unit benches tb_spi and tb_regs check the rows on registers, STATUS,
+irq and TRAIN, except those of a write at a symbol start, a restart on a
+sample read and rst_n during a TRAIN write. They do not check the rows on
+the tap banks, the delay lines, a symbol in flight or a mid-symbol write.

@@ -48,7 +48,8 @@ Changes since release 1.1
   where the tree builder put buf_16 (trial run r22, first built in release
   run r23). Between r19 and r23 this took the clock network from 13.9 to
   9.4 mW at the workload and from 32.7 to 18.0 mW while streaming, and the
-  standard-cell area from 1.091 to 1.040 mm².
+  standard-cell area from 1.091 to 1.040 mm² (the record of each run in
+  runs/signoff.csv).
 - The placement stage moves each tie cell of an SRAM input next to its pin
   after global placement, and the route stage puts a diode on a tied input
   whose tie cell stands over 30 um away (run r25). Global placement had
@@ -190,7 +191,7 @@ sign-off's port skew in r36), the divider left out of the core skew, the
 larger clock tree above the gates (7.3 mW of the clock network's 9.8 mW),
 the small share of the streaming saving that the gates themselves give,
 the antenna margin of the ECO stage, the MAC gates' three clocks into
-DP_RESET, and the others that release 1.1 listed. A CAP_RESET of 12 or 13
+DP_RESET, and the others that release 1.1 listed. A CAP_RESET of 12 to 15
 clocks, below the specified 2,450 ns and made only by the unit bench, lets
 the FIFO's write side refuse a sample inside the sweep when adc_clk edges
 fall on clk edges. No port shows it, and the run stays in ``make unit`` as

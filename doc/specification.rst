@@ -271,7 +271,8 @@ CTRL.CAP_RESET into adc_clk               Twelve clocks. The bit must be held
                                           and two more to pass the synchronizer.
 FIFO write pointer and capture stage      Cleared at the first adc_clk edge that
                                           sees the synchronized bit.
-Write side's view of the read pointer     About 27 clocks. The cleared write
+Write side's view of the read pointer     Up to about 27 clocks after the
+                                          clear. The cleared write
                                           pointer takes 2 to 3 clocks to cross
                                           into clk, the discarding read pointer
                                           then needs up to 15 steps round the
@@ -285,12 +286,14 @@ Restart after CAP_RESET                   None. The synchronized bit falls 2 to
                                           through the 256-clock sweep.
 ========================================  ======================================
 
-A CAP_RESET of the specified length covers all of these many times over. One
-of 12 or 13 clocks, which only a testbench can make, can release the write
-side while its view of the read pointer is still half a ring away, so that
-it refuses a sample and sets the dropped flag. Both fall inside the sweep,
-whose discarding removes them, so no port shows them (unit bench tb_resets,
-where the run with adc_clk edges on clk edges is a listed miss).
+A CAP_RESET of the specified length covers all of these many times over. A
+shorter one, which only a testbench can make, can release the write side
+while its view of the read pointer is still half a ring away, so that it
+refuses a sample and sets the dropped flag. With adc_clk edges on clk edges
+this happened for CAP_RESET pulses of 12 to 15 clocks and not from 16 clocks
+on (unit bench tb_resets with +cap_clocks, seeds 21 to 26). Both fall inside
+the sweep, whose discarding removes them, so no port shows them. The bench's
+run at 12 clocks is a listed miss, and its run at 16 clocks passes.
 
 While the datapath is in reset or in the sweep, out_valid is low, the FIFO
 read side discards every sample by moving its read pointer one word a clock
@@ -308,13 +311,13 @@ phase. Reads happen only on clocks where the counter equals the read phase,
 two clocks after the pointer normally changes, so a pointer that resolves one
 clock late is still read in the same slot. The read phase and the divider are
 kept through DP_RESET and CAP_RESET, so latency is the same after every
-restart. Only a new rst_n chooses the read phase again. The read clock then
+restart. Only a new rst_n chooses the read phase again. The read slot then
 lies within one clock of the old one against the samples, but the read phase
 field can read another value, because the clock counter restarts with rst_n.
 
 The first word that the write side writes after rst_n or CAP_RESET holds the
-cleared capture register (a zero sample). It always arrives in the sweep,
-which discards it.
+cleared capture register (a zero sample). It always arrives while the
+datapath is in reset or in the sweep, and is discarded.
 
 After the sweep, the core waits for a read-phase clock on which the FIFO holds
 two or more samples, reads sample 0 there and starts the frame counter. The
@@ -468,13 +471,14 @@ by dp_rst or rst_n and clocked in every clock, so dp_rst acts on them in one
 clock as before. Every enable is a register output or a few gate levels
 behind one, so it settles long before the gate's clock input, which leads
 the flops' clock by the gate and the tree below it (0.47 to 0.65 ns at the
-slow corner in run r36).
+slow corner, ``make gate-lead`` on r36's layout).
 
 The tree is balanced through the gates. The clock stage splits the
 registers of each gate into groups of at most 32 by place, each behind a
 copy of the gate at its centre, so that every gate leads its registers by
 about the same time (268 gates in the layout for the 84 of the RTL, with a
-median lead of 0.50 ns at the slow corner in run r36). The tree builder then takes the gates as sinks. Below
+median lead of 0.50 ns at the slow corner, ``make gate-lead`` on r36's
+layout). The tree builder then takes the gates as sinks. Below
 each gate one buf_8 drives the leaf buffers, each a buf_4 with at most 8
 registers, and the ungated registers' clusters have buf_4 leaves too; the
 tree builder's own choice for these leaves, the buf_16, took 18 mW while

@@ -171,10 +171,26 @@ run at commit 04a18ed, passed with the same figures as its first run::
     port adc      hold  slow     1.514 ns  adc_data[5] to u_core.u_capture.sample[5]$_DFF_PN0_/D
     port spi_in   setup slow     1.758 ns  spi_cs_n to u_core.u_spi.shift[3]$_DFFE_PN0P_/RESET_B
     port spi_in   setup slow     3.370 ns  spi_mosi to u_core.u_spi.shift[0]$_DFFE_PN0P_/D
+    port spi_in   hold  slow    51.974 ns  spi_cs_n to u_core.u_spi.shift[13]$_DFFE_PN0P_/RESET_B
+    port spi_in   hold  slow    49.727 ns  spi_mosi to u_core.u_spi.req_data[0]$_DFFE_PP_/D
     port spi_miso setup slow    48.166 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
+    port spi_miso hold  slow     5.639 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
+    port soft     setup slow     0.446 ns  u_core.u_fmt.out_data[7]$_DFF_PN0_/Q to out_data[7]
     port soft     hold  slow     5.727 ns  u_core.u_fmt.out_data[2]$_DFF_PN0_/Q to out_data[2]
+    port adc      setup fast    16.888 ns  adc_data[0] to u_core.u_capture.sample[0]$_DFF_PN0_/D
     port adc      hold  fast     1.762 ns  adc_data[4] to u_core.u_capture.sample[4]$_DFF_PN0_/D
+    port spi_in   setup fast     3.218 ns  spi_cs_n to u_core.u_spi.shift[3]$_DFFE_PN0P_/RESET_B
+    port spi_in   setup fast     3.792 ns  spi_mosi to u_core.u_spi.shift[0]$_DFFE_PN0P_/D
+    port spi_in   hold  fast    51.072 ns  spi_cs_n to u_core.u_spi.shift[13]$_DFFE_PN0P_/RESET_B
+    port spi_in   hold  fast    49.846 ns  spi_mosi to u_core.u_spi.req_data[0]$_DFFE_PP_/D
+    port spi_miso setup fast    51.998 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
     port spi_miso hold  fast     2.115 ns  u_core.u_spi.spi_miso$_DFFE_PN0P_/Q to spi_miso
+    port soft     setup fast     0.879 ns  u_core.u_fmt.out_data[7]$_DFF_PN0_/Q to out_data[7]
+    port soft     hold  fast     5.961 ns  u_core.u_fmt.out_data[2]$_DFF_PN0_/Q to out_data[2]
+
+The soft outputs' setup (0.446 and 0.879 ns), spi_miso's hold at the fast
+corner (2.115 ns) and spi_cs_n's recovery at the slow corner (1.758 ns)
+equal sign-off's output_setup, output_hold and recovery items of r36.
 
 ``make gate-lead`` on the same layout (late arrivals at the slow corner, each
 gate's clock pin against the mean of the registers below it)::
@@ -191,6 +207,13 @@ report, the latency report and the pad list ran in the release clone after
 the release run. ``.ci/run`` in a fresh clone of the documented head
 (80240a3), beside a copy of the lock and with an empty HOME, passed all 8
 steps in 15 min 17 s.
+
+The mutant check alone (``signoff run signoff/gaura_wpmr.toml --only
+mutants -j 4``) ran again on commit 7dbf2ea with the installed command, in
+5 min 38 s, and gave the same draw and survivors::
+
+    OPEN  mutants      1 of 2 items passed, 337 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
 
 Afterwards, run r37 cloned the head (7dbf2ea, whose stage inputs equal
 1cf30b9's) into another empty folder beside its own copy of the lock and

@@ -65,6 +65,7 @@ RUNS = [
     ("resets", "+sweep=fifo_dp_short +adc_offset_ps=1900 +seed=5"),
     ("resets", "+sweep=fifo_cap_short +adc_offset_ps=5300 +seed=6"),
     ("resets", "+sweep=fifo_cap_short +adc_offset_ps=3750 +seed=6"),
+    ("resets", "+sweep=fifo_cap_short +adc_offset_ps=3750 +seed=6 +cap_clocks=16"),
     ("resets", "+sweep=fifo_both_short +adc_offset_ps=3800 +seed=7"),
     ("resets", "+sweep=capsync_pin +adc_offset_ps=3700 +seed=8"),
     ("resets", "+sweep=capsync_dp +adc_offset_ps=1900 +seed=9"),
@@ -79,7 +80,7 @@ RUNS = [
 # that the entry is taken out.
 LISTED_MISSES = {
     ("resets", "+sweep=fifo_cap_short +adc_offset_ps=3750 +seed=6"):
-        "a CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns, with adc_clk edges on clk "
+        "a CAP_RESET of 12 clocks, shorter than the specified 2,450 ns, with adc_clk edges on clk "
         "edges, lets the write side restart while the read side is still discarding round the ring, so it "
         "reads the FIFO as full and refuses a sample inside the sweep",
 }

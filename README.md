@@ -125,9 +125,10 @@ the clock stage, and doc/release_notes.rst what release 1.2 contains and
 what was and was not checked. runs/r27_release.rst, runs/r30_release.rst
 and runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d
 and 0c771cf, whose layout is r25's. Commits after 04a18ed change only
-documents, records, the reports written from r36 and two report targets
-(`make port-slack`, `make gate-lead`), none of them an input of a flow
-stage, and run r37 rebuilt r36's layout from commit 7dbf2ea.
+documents, records, the reports written from r36, two report targets
+(`make port-slack`, `make gate-lead`), the unit benches and
+signoff/pending, none of them an input of a flow stage, and run r37
+rebuilt r36's layout from commit 7dbf2ea.
 
 ## Hand-off
 
@@ -249,7 +250,7 @@ Closed:
   table but three (a write at a symbol start, a restart on a sample read,
   rst_n during a TRAIN write), and catch four mutants of them.
 - Resets in each cycle of a transfer between clocks (unit bench
-  tests/unit/infra/tb_resets.sv, 14 runs in `make unit`): from random
+  tests/unit/infra/tb_resets.sv, 15 runs in `make unit`): from random
   register and FIFO states, rst_n, DP_RESET, CAP_RESET, both, and spi_cs_n
   are asserted at every clock of a sample's path through the FIFO (32
   offsets), around CAP_RESET's synchronizer (29) and around the SPI
@@ -409,15 +410,19 @@ Open (signoff/pending):
   the register does. Each of the two takes about 2 s. Release runs r31,
   r32, r35 and r36 ran the whole check beside the sign-off command, with
   mutant 4's proof at 576, 608, 380 and 508 s.
-- A CAP_RESET of 12 or 13 clocks, shorter than the specified 2,450 ns and
+- A CAP_RESET of 12 to 15 clocks, shorter than the specified 2,450 ns and
   made only by the unit bench, with adc_clk edges on clk edges, releases the
   FIFO's write side while its view of the read pointer is still half a ring
   away. The write side then refuses a sample and sets the dropped flag
   inside the sweep, which discards both, so no port shows it. The run
   `+sweep=fifo_cap_short +adc_offset_ps=3750` of tb_resets fails on it and
   stays in `make unit` as a listed miss, and in signoff/pending under the
-  project's own key unit-resets-cap-short. The specification's resets
-  section gives the 27 clocks that the write side's view needs.
+  project's own key unit-resets-cap-short. The same happened in the
+  bench's sweeps with both resets and around CAP_RESET's synchronizer at
+  12 to 15 clocks, and in none of them from 16 clocks on (exploratory
+  runs with +cap_clocks, seeds 21 to 26); the committed run at 16 clocks
+  passes. The specification's resets section gives the up to 27 clocks
+  that the write side's view of the read pointer needs.
 
 Weaknesses found and not yet answered:
 - The window for the divider's clock is narrow. Sign-off's port skew in
