@@ -161,7 +161,7 @@ STATUS write 1 to clear of one bit as an   The written bit clears and the
 event sets another                         event's bit is set.
 Several events on sticky bits in one       Each bit is set. One write of 1
 clock or before a clear                    clears it.
-A restart in the clock that a sample      The bit may or may not be set; the
+A restart in the clock that a sample       The bit may or may not be set; the
 read sets a sticky bit                     order is free.
 Write to ID, STATUS[15:3] or unlisted      Ignored.
 bits
