@@ -32,8 +32,9 @@ on this design (see Open). The other 29 checks passed, the record among
 them, and every own check passed: floorplan (with no listed miss), scan
 shift, four-state, clocks with the SRAM table, TopMetal2 spacing, current
 density, the stricter antenna check (0 markers) and the survivor proofs.
-The figures below are r36's. Release 1.1 at commit f2cd68c (run r15)
-remains the signed-off release. After r36, a unit bench that asserts every
+The figures below are r36's, and run r37, a second fresh clone of commit
+7dbf2ea, rebuilt its databases byte for byte. Release 1.1 at commit f2cd68c
+(run r15) remains the signed-off release. After r36, a unit bench that asserts every
 reset in each cycle of each transfer between clocks added a second open
 item, a listed miss below the specified CAP_RESET length that no port
 shows (see Open). It changes no RTL, so r36's layout and figures stand.
