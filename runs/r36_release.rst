@@ -222,4 +222,6 @@ netlist to 6_final.odb and the DEF equal r36's byte for byte, and KLayout's
 strmcmp finds the two GDS files equal (exit 0, no difference reported), so
 the release figures above repeat from a clean checkout. r37 ran no sign-off
 of its own. ``.ci/run`` in a fresh clone of commit 1bca033, beside a copy
-of the lock and with an empty HOME, passed all 8 steps in 16 min 54 s.
+of the lock and with an empty HOME, passed all 8 steps in 16 min 54 s, and
+in one of commit 7a65e80, with the new unit benches and their one listed
+miss, in 15 min 59 s.
