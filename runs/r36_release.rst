@@ -215,6 +215,14 @@ mutants -j 4``) ran again on commit 7dbf2ea with the installed command, in
     OPEN  mutants      1 of 2 items passed, 337 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
 
+It ran once more on commit 8654b46 in 4 min 59 s, with the command still
+1.6d and its notes on closing re-read, and gave the same verdict, the same
+five survivors and an empty log for each survivor's proof, whose command
+line still holds it to 20 CPU seconds::
+
+    OPEN  mutants      1 of 2 items passed, 298 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
 Afterwards, run r37 cloned the head (7dbf2ea, whose stage inputs equal
 1cf30b9's) into another empty folder beside its own copy of the lock and
 ran ``make final THREADS=8`` in 88 min. Every database from the synthesized

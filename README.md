@@ -352,8 +352,9 @@ Open (signoff/pending):
   project's can catch them there. Run r20 repeated the check with the
   installed command (1.6d), the release runs r23, r25, r27, r30, r31, r32,
   r35 and r36 ran it again, and so did runs of the mutant check alone on
-  commits 126e79c, 6821096, d12fd27 and 7dbf2ea (the last in 5 min 38 s at
-  4 jobs, with the command unchanged since r20): the same draw, the same
+  commits 126e79c, 6821096, d12fd27, 7dbf2ea and 8654b46 (the last in
+  4 min 59 s at 4 jobs, with the command unchanged since r20): the same
+  draw, the same
   survivors and the same three other mutants proved equivalent by the
   command each time. The command's guide
   gives the proof about a minute, while the command line of each survivor's
