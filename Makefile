@@ -92,6 +92,7 @@ unit:
 	bash tests/unit/eq/run.sh
 	python3 tests/unit/infra/run.py
 	python3 tests/unit/gating/run.py
+	python3 tests/unit/chip/run.py
 
 # Sign-off runs, each in a folder of its own since a run empties its folder
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants

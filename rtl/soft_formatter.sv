@@ -102,22 +102,27 @@ module soft_formatter (
   // Nothing is sent before the first value of symbol 0 after a start.
   assign show = ready && (open || read_word[8]);
 
+  // Clear on dp_rst in even phases only. A clear on the edge at which the
+  // output registers load would reach them in RTL simulation, but in silicon
+  // they take the stage from before that edge and send one more value.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       open        <= 1'b0;
       stage_valid <= 1'b0;
       stage_sos   <= 1'b0;
       stage_data  <= 8'd0;
-    end else if (dp_rst) begin
-      open        <= 1'b0;
-      stage_valid <= 1'b0;
-      stage_sos   <= 1'b0;
-      stage_data  <= 8'd0;
     end else if (!phase_odd) begin
-      open        <= open || show;
-      stage_valid <= show;
-      stage_sos   <= show && read_word[8];
-      stage_data  <= show ? read_word[7:0] : 8'd0;
+      if (dp_rst) begin
+        open        <= 1'b0;
+        stage_valid <= 1'b0;
+        stage_sos   <= 1'b0;
+        stage_data  <= 8'd0;
+      end else begin
+        open        <= open || show;
+        stage_valid <= show;
+        stage_sos   <= show && read_word[8];
+        stage_data  <= show ? read_word[7:0] : 8'd0;
+      end
     end
   end
 
