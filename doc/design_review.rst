@@ -18,7 +18,9 @@ back to 52% in the same die, was reviewed in the same way on its placement
 and clock stages, and gave O1 and O2, and its release run r32 one more
 (O3), whose fix release runs r35 and r36 take. The unit bench that asserts
 each reset in each cycle of each transfer between clocks found U1 after r36.
-Every fix below is part of the
+A review of the interface's requests that meet, worked clock by clock through
+the RTL with short simulations by a reviewer who had no part in the RTL, gave
+I1 to I6 after r36. Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -443,3 +445,69 @@ specification, and the table names the test or run that shows it holds.
      - Unit bench tb_resets: the CAP_RESET sweeps at 2,450 ns pass, and the
        12-clock sweep with coincident edges is a listed miss, and the
        16-clock sweep passes.
+   * - I1
+     - DP_RESET is set in a clock whose phase is odd while a soft value
+       waits in the formatter's stage. The stage cleared on the next clk
+       edge, which is also the edge at which the output registers on
+       clk_div2 load. In RTL simulation they took the cleared stage, so the
+       value was never sent. In silicon they take the stage from before the
+       edge and send it, so the chip sent one more value than the RTL in
+       one DP_RESET of four, and out_valid fell a clock later than the
+       specification said.
+     - serious
+     - The stage is cleared on dp_rst only in an even phase, like every
+       other change of the stage, so no change of it meets the output
+       registers' edge. A staged value is then sent in simulation and in
+       silicon alike, and out_valid falls by the third clk edge after
+       dp_rst rises. The specification's resets table and the interface
+       row on a symbol in flight give the new figures.
+     - Chip interface monitor (``make unit``), check reset_stop on every
+       DP_RESET and CAP_RESET of the chip testbench, with its fault trial.
+   * - I2
+     - After a new rst_n the latency can move by two clocks, not one: one
+       from the clock at which the core first sees the FIFO write pointer
+       move, where an adc_clk edge falls close to a clk edge, and one from
+       the phase of out_clk, which restarts with rst_n. A simulation with a
+       fixed-delay stand-in for the datapath and adc_clk edges 10 ps either
+       side of a clk edge gave 215 to 217 clocks.
+     - minor
+     - None in the RTL, since DP_RESET and CAP_RESET keep both phases. The
+       specification and the integration notes give up to two clocks.
+     - The latency report's rst_n rows (one clock in simulation, whose
+       synchronizers resolve every edge the same way).
+   * - I3
+     - A TRAIN_DATA write lands between the four reads of one TRAIN word in
+       a symbol (one for each of the four subchannels whose indices it
+       holds). Some subchannels then use the old indices and the others
+       the new ones, where the table said the symbol reads the old or the
+       new value.
+     - minor
+     - None in the RTL. The interface row says that each read returns the
+       old or the new value.
+     - Chip interface monitor, check train_write (wait and slicer-read
+       clock of every TRAIN word).
+   * - I4
+     - One lost or extra adc_clk edge changes the FIFO fill to one or
+       three and moves the latency by 4 clocks with no flag. After an
+       UNDERFLOW or OVERFLOW the frame is one sample off.
+     - minor
+     - None in the RTL. The specification and the integration notes say so
+       and ask for a restart after either flag.
+     - Chip testbench ``+test=fifo`` (overflow and underflow with their
+       status bits).
+   * - I5
+     - The table of requests that meet named only the tap banks and the
+       delay lines among the macros, although HIST, OUTBUF and the sweep's
+       writes on port B share ports too.
+     - minor
+     - Rows for HIST, OUTBUF and the sweep against normal writes. None of
+       them can meet on one address in one clock.
+     - Chip interface monitor, check sram_ports on every two-port macro.
+   * - I6
+     - rst_n asserted while out_clk is high ends that high phase early, and
+       the documents did not say what the soft-output port does during
+       rst_n.
+     - minor
+     - None in the RTL. The interface says that rst_n forces out_clk and
+       the soft outputs low at once, and when out_clk rises again.
+     - Reading of the RTL only (the reset synchronizer and the divider).

@@ -79,8 +79,11 @@ out_clk       east         66.67 MHz          the chip, clk divided by 2
 adc_clk must be exactly a quarter of clk in frequency, so both must come from
 one oscillator. Their phase does not matter, because the chip treats adc_clk
 as asynchronous. If the two drift apart, the sample FIFO fills or empties and
-STATUS.OVERFLOW or STATUS.UNDERFLOW is set. out_clk runs without a break from
-the end of rst_n, through every datapath reset.
+STATUS.OVERFLOW or STATUS.UNDERFLOW is set. A single lost or extra adc_clk
+edge first moves the latency by 4 clk periods without a flag, and after
+either flag the frame is one sample off, so restart the datapath with
+CTRL.DP_RESET. out_clk runs without a break from the end of rst_n, through
+every datapath reset.
 
 Port timing
 -----------
@@ -192,7 +195,10 @@ soft values every 128 clk periods. Latency runs from the FIFO write of the
 last sample of a symbol, one adc_clk period after the edge that captured it at
 the pads, to the out_clk rising edge at which the host takes subchannel 31 of
 that symbol. It is constant and the same after every restart by DP_RESET or
-CAP_RESET, and a new rst_n can move it by one clk period. The specification
+CAP_RESET. A new rst_n can move it by up to two clk periods, one from the
+clock at which the core first sees the FIFO write pointer move where an
+adc_clk edge falls close to a clk edge, and one from the phase of out_clk,
+which restarts with rst_n. The specification
 bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r36
 measured 350.73 clk periods with no spread, and the latency report gives the
 figure of every restart and where the clock periods go.

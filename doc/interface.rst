@@ -50,6 +50,11 @@ Between values out_valid is low and out_data and out_sos are zero. A symbol's
 stays low until the first value of symbol 0 after each start of the datapath,
 so the first valid value always carries out_sos.
 
+rst_n low forces out_clk, out_valid, out_sos and out_data low at once, so an
+out_clk high phase in progress can end early. out_clk rises again at the
+third clk edge after rst_n rises, or at the fourth where rst_n rises close to
+a clk edge.
+
 SPI
 ---
 
@@ -114,8 +119,11 @@ have written the configuration and the training sequence and cleared
 CTRL.DP_RESET.
 
 Register writes take effect in the core within 10 clk periods of the 24th
-SPI bit. A new MU, SLICE or CONST value is used from the next symbol that the
-equalizer starts. TRAIN_START and TRAIN_LEN are read at each symbol start.
+SPI bit. A new MU, SLICE or CONST value is taken at the next symbol start and
+used for that whole symbol. A symbol starts when the slicer begins it, 16 clk
+periods after the equalizer has taken the symbol's last history word. The tap
+updates use MU one symbol later, as the delayed LMS update requires.
+TRAIN_START and TRAIN_LEN are read at each symbol start.
 
 While the datapath is in reset or in the sweep, STATUS[12:8] other than the
 read phase fields read 0.
@@ -123,64 +131,90 @@ read phase fields read 0.
 Requests that meet
 ------------------
 
-=========================================  ====================================
-Case                                       Outcome
-=========================================  ====================================
-TRAIN_DATA write while the slicer reads    The write waits for a clock without
-TRAIN                                      a slicer read. A slicer read of the
-                                           same word in that symbol returns the
-                                           old or the new value; the order is
-                                           free.
-TRAIN_DATA write during DP_RESET or the    Accepted; TRAIN is not reset.
-sweep
-Two TRAIN_DATA writes in a row             Both are written, at consecutive
-                                           addresses; an SPI write takes 2.4 us,
-                                           so the first has always finished.
-STATUS write 1 to clear in the clock that  The new event wins: the bit stays
-a new event sets the bit                   set.
-CTRL.DP_RESET set while a symbol is in     The datapath stops at once; the
-flight                                     symbol's remaining values are not
-                                           sent.
-MU, SLICE, CONST write mid-symbol          Used from the next symbol start.
-Tap bank read and write of one address     Never in one clock: the write trails
-                                           the read by two clocks.
-Delay-line write and read of one address   Never in one clock: the newest word
-                                           is written to the slot of the oldest
-                                           word after that word's last read.
-SPI read of STATUS in the clock that a     The read returns the value before or
-sticky bit is set                          after the event; the bit is not lost.
-CTRL write while DP_RESET or CAP_RESET is  The datapath stays in reset while
-set                                        either bit is 1 and restarts once,
-                                           at the write that clears the last.
-DP_RESET or CAP_RESET set in the sweep     Cannot meet. The sweep ends 258
-                                           clocks after the release and the
-                                           next write lands 325 or more after.
-MU, SLICE, CONST, TRAIN_START or           The symbol uses the old or the new
-TRAIN_LEN write at a symbol start          value; the order is free.
-STATUS write 1 to clear of one bit as an   The written bit clears and the
-event sets another                         event's bit is set.
-Several events on sticky bits in one       Each bit is set. One write of 1
-clock or before a clear                    clears it.
-A restart in the clock that a sample       The bit may or may not be set; the
-read sets a sticky bit                     order is free.
-Write to ID, STATUS[15:3] or unlisted      Ignored.
-bits
-Read of TRAIN_DATA, or of any register     TRAIN_DATA reads 0. No read changes
-                                           a register.
-TRAIN_DATA write at TRAIN_ADDR 0xFF        TRAIN_ADDR wraps to 0x00.
-TRAIN_ADDR write or read while a TRAIN     Cannot meet, because a word waits
-word waits                                 4 clocks at most. If they met, the
-                                           word would keep its address and a
-                                           read would return the advanced one.
-SPI access after a write of the same       Sees the write. The next request
-register                                   is launched 850 ns or more after
-                                           the 24th bit.
-rst_n while a TRAIN word waits or is       The word can be lost or undefined.
-written                                    Write the sequence again after
-                                           rst_n.
-=========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - TRAIN_DATA write while the slicer reads TRAIN
+     - The write waits for a clock without a slicer read. The slicer reads
+       each TRAIN word once for each of the four subchannels whose indices it
+       holds, four clocks apart, and each read returns the old or the new
+       value. In the symbol of the write, the word's first subchannels can
+       therefore use the old indices and the others the new ones.
+   * - TRAIN_DATA write during DP_RESET or the sweep
+     - Accepted; TRAIN is not reset.
+   * - Two TRAIN_DATA writes in a row
+     - Both are written, at consecutive addresses. An SPI write takes 2.4 us,
+       so the first has always finished.
+   * - STATUS write 1 to clear in the clock that a new event sets the bit
+     - The new event wins: the bit stays set.
+   * - CTRL.DP_RESET set while a symbol is in flight
+     - The datapath stops one clock after the write lands. A value already
+       staged for the next falling edge of out_clk is still sent, so
+       out_valid can stay high until the fourth clk edge after the write
+       lands. No later value of the symbol is sent. CAP_RESET does the same.
+   * - MU, SLICE, CONST write mid-symbol
+     - Used from the next symbol start.
+   * - Tap bank read and write of one address
+     - Never in one clock: the write trails the read by two clocks.
+   * - Delay-line write and read of one address
+     - Never in one clock: the newest word is written to the slot of the
+       oldest word after that word's last read.
+   * - HIST write and read
+     - Never one address. Port B writes the slot of symbol ``s+1`` while port
+       A reads the slots of ``s``, ``s-1`` and ``s-2``.
+   * - OUTBUF write and read of one address
+     - Never in one clock. Port B reads each word one clock after port A
+       wrote it.
+   * - Sweep and normal writes on port B of a macro
+     - Never in one clock. No tree job, history word or tap update runs while
+       dp_rst or the sweep is high.
+   * - SPI read of STATUS in the clock that a sticky bit is set
+     - The read returns the value before or after the event; the bit is not
+       lost.
+   * - CTRL write while DP_RESET or CAP_RESET is set
+     - The datapath stays in reset while either bit is 1 and restarts once,
+       at the write that clears the last.
+   * - DP_RESET or CAP_RESET set in the sweep
+     - Cannot meet. The sweep ends 258 clocks after the release and the next
+       write lands 325 or more after.
+   * - MU, SLICE, CONST, TRAIN_START or TRAIN_LEN write at a symbol start
+     - The symbol uses the old or the new value; the order is free.
+   * - STATUS write 1 to clear of one bit as an event sets another
+     - The written bit clears and the event's bit is set.
+   * - Several events on sticky bits in one clock or before a clear
+     - Each bit is set. One write of 1 clears it.
+   * - A restart in the clock that a sample read sets a sticky bit
+     - The bit may or may not be set; the order is free.
+   * - Write to ID, STATUS[15:3] or unlisted bits
+     - Ignored.
+   * - Read of TRAIN_DATA, or of any register
+     - TRAIN_DATA reads 0. No read changes a register.
+   * - TRAIN_DATA write at TRAIN_ADDR 0xFF
+     - TRAIN_ADDR wraps to 0x00.
+   * - TRAIN_ADDR write or read while a TRAIN word waits
+     - Cannot meet, because a word waits 4 clocks at most. If they met, the
+       word would keep its address and a read would return the advanced one.
+   * - SPI access after a write of the same register
+     - Sees the write. The next request is launched 850 ns or more after the
+       24th bit.
+   * - rst_n while a TRAIN word waits or is written
+     - The word can be lost or undefined. Write the sequence again after
+       rst_n.
 
 The unit benches tb_spi and tb_regs check the rows on registers, STATUS,
 irq and TRAIN, except those of a write at a symbol start, a restart on a
-sample read and rst_n during a TRAIN write. They do not check the rows on
-the tap banks, the delay lines, a symbol in flight or a mid-symbol write.
+sample read and rst_n during a TRAIN write, whose outcomes are free. The
+chip interface monitor (tests/unit/chip, run by ``make unit``) runs beside
+every run of the chip testbench and checks the rows on the macros: no two
+ports of a two-port macro on one address in one clock where one of them
+writes, and every tap write at the address read two clocks before. It also
+checks that out_valid is low by the fourth clk edge after a DP_RESET or
+CAP_RESET write lands, that the copies of MU, SLICE and CONST change only at
+their symbol start and equal the register there, and that a TRAIN word
+waits 4 clocks at most and is never written in a clock with a slicer read.
+The chip testbench makes no mid-symbol write of MU, SLICE or CONST and no
+TRAIN write that must wait for a slicer read, so those two rows are checked
+only through the copies and the wait that produce them.

@@ -264,8 +264,11 @@ Control state of the FIFO read side,      One clock, because dp_rst is a
 tree, equalizer, slicer and formatter     synchronous clear. It is set one clock
                                           after the bit and held one clock past
                                           it.
-Soft-output registers on clk_div2         Two clocks (one clk_div2 period) for
-                                          out_valid to fall.
+Soft-output registers on clk_div2         Three clocks for out_valid to fall.
+                                          The stage clears in the first even
+                                          phase of dp_rst, and the output
+                                          registers take it at the next falling
+                                          edge of clk_div2.
 CTRL.CAP_RESET into adc_clk               Twelve clocks. The bit must be held
                                           for one adc_clk period to be sampled
                                           and two more to pass the synchronizer.
@@ -295,11 +298,12 @@ on (unit bench tb_resets with +cap_clocks, seeds 21 to 26). Both fall inside
 the sweep, whose discarding removes them, so no port shows them. The bench's
 run at 12 clocks is a listed miss, and its run at 16 clocks passes.
 
-While the datapath is in reset or in the sweep, out_valid is low, the FIFO
-read side discards every sample by moving its read pointer one word a clock
-toward the synchronized write pointer, so that the pointer stays a clean Gray
-count, and the FIFO flags are masked. The clear by
-spi_cs_n is gated off in test mode so that the SPI flops can shift.
+While the datapath is in reset or in the sweep, out_valid is low (from the
+fourth clock of dp_rst on), the FIFO read side discards every sample by
+moving its read pointer one word a clock toward the synchronized write
+pointer, so that the pointer stays a clean Gray count, and the FIFO flags are
+masked. The clear by spi_cs_n is gated off in test mode so that the SPI
+flops can shift.
 
 Start of the datapath
 ---------------------
@@ -314,6 +318,10 @@ kept through DP_RESET and CAP_RESET, so latency is the same after every
 restart. Only a new rst_n chooses the read phase again. The read slot then
 lies within one clock of the old one against the samples, but the read phase
 field can read another value, because the clock counter restarts with rst_n.
+The soft outputs also wait for out_clk, whose phase restarts with rst_n, so
+after a new rst_n the latency can differ by up to two clocks, one from the
+read slot where an adc_clk edge falls close to a clk edge and one from the
+out_clk phase.
 
 The first word that the write side writes after rst_n or CAP_RESET holds the
 cleared capture register (a zero sample). It always arrives while the
@@ -322,6 +330,15 @@ datapath is in reset or in the sweep, and is discarded.
 After the sweep, the core waits for a read-phase clock on which the FIFO holds
 two or more samples, reads sample 0 there and starts the frame counter. The
 fill then stays at two, because both clocks come from one oscillator.
+
+A read slot takes the oldest sample whenever the FIFO holds one. If adc_clk
+loses or gains a single edge, the fill becomes one or three and the latency
+moves by 4 clocks, and no flag is set. UNDERFLOW is set only when a slot
+finds the FIFO empty, and the zero taken then moves every later sample one
+place later in the frame. OVERFLOW is set only when the write side finds the
+FIFO full, and the dropped sample moves every later sample one place
+earlier. After either flag the datapath must be restarted to restore the
+frame and the latency.
 
 A FIFO word carries 12 data bits, adc_ovr, and a dropped flag that the write
 side sets when it had to drop the previous sample because the FIFO was full.
@@ -468,7 +485,8 @@ rises, while the steps already in flight drain.
 
 No valid, request or macro-enable bit sits behind a gate: those are cleared
 by dp_rst or rst_n and clocked in every clock, so dp_rst acts on them in one
-clock as before. Every enable is a register output or a few gate levels
+clock as before. The formatter's stage is the exception, since dp_rst clears
+it only in an even phase (see the resets table). Every enable is a register output or a few gate levels
 behind one, so it settles long before the gate's clock input, which leads
 the flops' clock by the gate and the tree below it (0.47 to 0.65 ns at the
 slow corner, ``make gate-lead`` on r36's layout).

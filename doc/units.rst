@@ -120,7 +120,10 @@ soft_k        5      its subchannel
 The formatter writes each value into OUTBUF (port A), reads it back on port
 B, and moves it to a staging register on a clock where ``phase`` is even. The
 soft-output registers capture the staging register on the falling edge of
-clk_div2 (on clk in test mode).
+clk_div2 (on clk in test mode). dp_rst clears the staging register only on
+an even-phase clock as well. A clear on the other edge would coincide with
+the soft-output registers' own edge, where silicon takes the staged value
+from before the edge and RTL simulation the cleared one.
 
 Registers to eq (static between symbols):
 

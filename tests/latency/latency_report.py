@@ -228,8 +228,11 @@ def main():
     lines += paragraph(f"The longest latency is {worst:.3f} clocks, {bound - worst:.1f} clocks inside the bound. A "
                        f"restart by DP_RESET, CAP_RESET or both {clocks_text(ctrl_change)}. A restart by rst_n "
                        f"{clocks_text(pin_change)}, because rst_n chooses the read phase and the out_clk phase "
-                       "again. The fraction of a clock is the adc_clk phase against clk, which each run sets "
-                       "(adc_phase_ps) and which stays fixed on a board while both clocks run.")
+                       "again. On a chip it can move by up to two clocks, since the read phase can also move by "
+                       "one where an adc_clk edge falls close to a clk edge, while the synchronizers of these "
+                       "runs resolve every edge the same way. The fraction of a clock is the adc_clk phase "
+                       "against clk, which each run sets (adc_phase_ps) and which stays fixed on a board while "
+                       "both clocks run.")
     lines += ["Where the clocks go", "-------------------", ""]
     lines += paragraph("The probe notes the clock at which sample ``32s+31``, or the last result that depends on "
                        "it, crosses each stage boundary. These are measured times in the workload run, not a "

@@ -50,10 +50,11 @@ SCOPES = {
 
 # Name, scope, file, edits (line, expression, its mutation), expected result.
 # The mutations of tree_level_ram name BRANCHES == 8 so that level 3 stays as
-# it is. Survivor 14 holds bit 0 of symbol at 0 wherever it is read, as the
-# stuck Q pin does, so bit 1 never toggles either.
+# it is. The formatter's symbol bit, a survivor of the draw up to r37, holds
+# bit 0 of symbol at 0 wherever it is read, as the stuck Q pin does, so bit 1
+# never toggles either.
 CHECKS = [
-    ("survivor 4", "levels_4_5", "tree_level5.sv",
+    ("survivor 5", "levels_4_5", "tree_level5.sv",
      [(40, "!in_odd", "(index == 5 || !in_odd)")], "PROVED"),
     ("survivor 15", "levels_3_4", "tree_level_ram.sv",
      [(43, "!in_odd", "(BRANCHES == 8 && index == 0 || !in_odd)")], "PROVED"),
@@ -64,7 +65,7 @@ CHECKS = [
     ("trial level 4", "levels_3_4", "tree_level_ram.sv",
      [(43, "in_index == INDEX_WIDTH'(index)",
        "(in_index == INDEX_WIDTH'(index) || BRANCHES == 8 && index == 1 && in_index == 2)")], "FAILED"),
-    ("survivor 14", "slicer_formatter", "soft_formatter.sv",
+    ("formatter symbol bit", "slicer_formatter", "soft_formatter.sv",
      [(39, "symbol + 2'd1", "{symbol[1], 1'b0} + 2'd1"),
       (45, "{1'b0, symbol, soft_k}", "{1'b0, symbol[1], 1'b0, soft_k}")], "PROVED"),
     ("trial outbuf", "slicer_formatter", "soft_formatter.sv",
@@ -301,7 +302,7 @@ def add_start(text, start_low=()):
 
 def prove(name, folder, limit):
     # Merge the register pairs that stay equal (scorr) ahead of pdr, which
-    # takes survivor 4 from about 990 s to about 350 s
+    # takes survivor 5 from about 990 s to about 350 s
     (folder / "proof.sby").write_text("\n".join([
         "[options]",
         "mode prove",

@@ -41,7 +41,11 @@ MONITOR = "interface_monitor"
 CHECKS = ["sram_ports", "tap_writeback", "config_at_symbol", "reset_stop", "train_write"]
 SRAM_MODULES = ["sram_2p_256x32", "sram_1p_256x16"]
 
-# Faults for --trials: check that must report it, fault, RTL file, text, replacement, bench tests to run
+# Faults for --trials: check that must report it, fault, RTL file, text, replacement, bench tests to run.
+# The fault of reset_stop is also the change that sign-off's mutant 2 describes
+# (the stage's value in dp_rst inverted), so the chip testbench must fail on it
+# as well in every run.
+BENCH_MUST_FAIL = {"stage_valid_set_in_reset"}
 FAULTS = [
     ("sram_ports", "delay_line_write_on_read", "rtl/tree_level_ram.sv",
      ".b_addr  (sweep ? sweep_addr : 8'({branch, round})),",
@@ -237,15 +241,20 @@ def trial(fault, files, bench, runs, period_ns, jobs):
                                                            folder / f"{label(plusargs)}.log"), chosen))
     lines = []
     caught = False
+    bench_caught = True
     for plusargs, outcome in zip(chosen, outcomes):
         reported = sorted({line.split()[1].rstrip(":") for line in outcome["errors"]})
         caught |= check in reported
+        bench_caught &= outcome["bench"].startswith("BENCH FAIL")
         asserted = f", {len(outcome['assertions'])} failed RTL assertions" if outcome["assertions"] else ""
         lines.append(f"{plusargs}: monitor reports {', '.join(reported) if reported else 'nothing'}; "
                      f"bench {outcome['bench']}{asserted}")
         shown = [line for line in outcome["errors"] if line.split()[1].rstrip(":") == check]
         lines += ["  " + line for line in shown[:1]]
     verdict = f"{'caught' if caught else 'NOT CAUGHT'} by {check} (build {built:.0f} s)"
+    if name in BENCH_MUST_FAIL:
+        verdict += ", chip testbench failed in every run" if bench_caught else ", but the chip testbench passed in a run"
+        caught &= bench_caught
     return caught, verdict, lines
 
 
