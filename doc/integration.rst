@@ -94,24 +94,33 @@ the worst over the ports of a row on r36's layout with sign-off's
 parasitics, written by ``make port-slack`` (OpenSTA, one corner a session),
 whose figures for the soft outputs and spi_miso equal sign-off's own items.
 
-=================  ======================  ============================  ===========================
-Ports              Reference               Window at the pads            Slack in r36
-=================  ======================  ============================  ===========================
-adc_data[11:0],    adc_clk rising edge     may change only from 2.0 ns   setup +16.61 ns (slow),
-adc_ovr                                    to 12.0 ns after an edge, so  hold +1.51 ns (slow),
-                                           setup is 18.0 ns and hold     +1.76 ns (fast)
-                                           2.0 ns
-out_data[7:0],     out_clk rising edge     stable from 6.0 ns before to  setup +0.446 ns (slow),
-out_valid,                                 1.0 ns after each edge        +0.879 ns (fast), hold
-out_sos                                                                  +5.73 ns (slow)
-spi_mosi,          spi_sclk falling edge   may change only from 0 to     setup +3.37 ns (spi_mosi),
-spi_cs_n                                   45 ns after it, sampled on    recovery +1.76 ns
-                                           the next rising edge          (spi_cs_n), both slow;
-                                                                         hold over +49 ns
-spi_miso           spi_sclk rising edge    stable from 45 ns before to   setup +48.17 ns (slow),
-                                           0 ns after the host's         hold +2.12 ns (fast)
-                                           sampling edge
-=================  ======================  ============================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 17 22 28 27
+
+   * - Ports
+     - Reference
+     - Window at the pads
+     - Slack in r36
+   * - adc_data[11:0], adc_ovr
+     - adc_clk rising edge
+     - may change only from 2.0 ns to 12.0 ns after an edge, so setup is 18.0
+       ns and hold 2.0 ns
+     - setup +16.61 ns (slow), hold +1.51 ns (slow), +1.76 ns (fast)
+   * - out_data[7:0], out_valid, out_sos
+     - out_clk rising edge
+     - stable from 6.0 ns before to 1.0 ns after each edge
+     - setup +0.446 ns (slow), +0.879 ns (fast), hold +5.73 ns (slow)
+   * - spi_mosi, spi_cs_n
+     - spi_sclk falling edge
+     - may change only from 0 to 45 ns after it, sampled on the next rising
+       edge
+     - setup +3.37 ns (spi_mosi), recovery +1.76 ns (spi_cs_n), both slow;
+       hold over +49 ns
+   * - spi_miso
+     - spi_sclk rising edge
+     - stable from 45 ns before to 0 ns after the host's sampling edge
+     - setup +48.17 ns (slow), hold +2.12 ns (fast)
 
 The front end holds its data for only 2.0 ns, so adc_clk must reach the
 capture flops within that time. In r36 it arrives there 1.05 to 1.08 ns

@@ -257,37 +257,34 @@ two writes at exactly this spacing, one bit alone and both together.
 
 The shortest reset is far longer than anything that it must clear:
 
-========================================  ======================================
-What the reset must clear                 Clocks needed
-========================================  ======================================
-Control state of the FIFO read side,      One clock, because dp_rst is a
-tree, equalizer, slicer and formatter     synchronous clear. It is set one clock
-                                          after the bit and held one clock past
-                                          it.
-Soft-output registers on clk_div2         Three clocks for out_valid to fall.
-                                          The stage clears in the first even
-                                          phase of dp_rst, and the output
-                                          registers take it at the next falling
-                                          edge of clk_div2.
-CTRL.CAP_RESET into adc_clk               Twelve clocks. The bit must be held
-                                          for one adc_clk period to be sampled
-                                          and two more to pass the synchronizer.
-FIFO write pointer and capture stage      Cleared at the first adc_clk edge that
-                                          sees the synchronized bit.
-Write side's view of the read pointer     Up to about 27 clocks after the
-                                          clear. The cleared write
-                                          pointer takes 2 to 3 clocks to cross
-                                          into clk, the discarding read pointer
-                                          then needs up to 15 steps round the
-                                          ring to reach it, and its new value
-                                          takes two adc_clk periods to cross
-                                          back. Until then the write side can
-                                          read the FIFO as full.
-Restart after CAP_RESET                   None. The synchronized bit falls 2 to
-                                          3 adc_clk periods after the CTRL bit,
-                                          while the read side keeps discarding
-                                          through the 256-clock sweep.
-========================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38
+
+   * - What the reset must clear
+     - Clocks needed
+   * - Control state of the FIFO read side, tree, equalizer, slicer and
+       formatter
+     - One clock, because dp_rst is a synchronous clear. It is set one clock
+       after the bit and held one clock past it.
+   * - Soft-output registers on clk_div2
+     - Three clocks for out_valid to fall. The stage clears in the first even
+       phase of dp_rst, and the output registers take it at the next falling
+       edge of clk_div2.
+   * - CTRL.CAP_RESET into adc_clk
+     - Twelve clocks. The bit must be held for one adc_clk period to be
+       sampled and two more to pass the synchronizer.
+   * - FIFO write pointer and capture stage
+     - Cleared at the first adc_clk edge that sees the synchronized bit.
+   * - Write side's view of the read pointer
+     - Up to about 27 clocks after the clear. The cleared write pointer takes
+       2 to 3 clocks to cross into clk, the discarding read pointer then
+       needs up to 15 steps round the ring to reach it, and its new value
+       takes two adc_clk periods to cross back. Until then the write side can
+       read the FIFO as full.
+   * - Restart after CAP_RESET
+     - None. The synchronized bit falls 2 to 3 adc_clk periods after the CTRL
+       bit, while the read side keeps discarding through the 256-clock sweep.
 
 A CAP_RESET of the specified length covers all of these many times over. A
 shorter one, which only a testbench can make, can release the write side
@@ -603,33 +600,59 @@ filler), and each end of a side adds a 180 um corner, a 70 um bond pad and a
 band of 70 um between the core and the pad ring holds the core ring and the
 pad connections.
 
-=========================  ==========================================  ==============
-Quantity                   Derivation                                  Value
-=========================  ==========================================  ==============
-Two-port macro             702.83 um x 136.97 um                       96,267 um²
-Single-port macro          236.80 um x 118.78 um                       28,127 um²
-Macro area                 7 x 96,267 um² + 28,127 um²                 0.70 mm²
-Multipliers                28 x 12,400 um² at TAPS = 8                 0.35 mm²,
-                                                                       estimate
-Standard cells             multipliers, about 3,000 other flops and    0.65 mm²,
-                           the remaining logic, about 31,000 cells     estimate
-Core area                  (0.65 + 0.70) mm² / 0.52                    2.60 mm²
-South row                  3 x 702.83 um, 100 um channel, 60 um gap    2,268 um
-Core width                 south row, 60 um gap, 137 um of OUTBUF,     2,525 um
-                           60 um formatter band
-Core height                2.60 mm² / 2,525 um, in whole cell rows     1,032 um,
-                                                                       estimate
-Between the macro rows     1,032 um - 2 x 137 um                       758 um
-Cell density outside the   0.65 mm² / (2.60 - 0.70) mm²                34%,
-macros                                                                 estimate
-Die height                 16 x 85 um + 2 x (180 + 70 + 70) um         2,000 um
-Core to pad ring, north    (2,000 - 640 - 1,032) um / 2                164 um,
-and south                                                              estimate
-Die width                  2,525 um + 2 x (70 + 180 + 70 + 70) um      3,306 um,
-                                                                       estimate
-Hold delay cells           7 x 54 + 27 flop-driven SRAM inputs,        6,600 um²,
-                           16.33 um² each                              1.0% of cells
-=========================  ==========================================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 25 42 14
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Two-port macro
+     - 702.83 um x 136.97 um
+     - 96,267 um²
+   * - Single-port macro
+     - 236.80 um x 118.78 um
+     - 28,127 um²
+   * - Macro area
+     - 7 x 96,267 um² + 28,127 um²
+     - 0.70 mm²
+   * - Multipliers
+     - 28 x 12,400 um² at TAPS = 8
+     - 0.35 mm², estimate
+   * - Standard cells
+     - multipliers, about 3,000 other flops and the remaining logic, about
+       31,000 cells
+     - 0.65 mm², estimate
+   * - Core area
+     - (0.65 + 0.70) mm² / 0.52
+     - 2.60 mm²
+   * - South row
+     - 3 x 702.83 um, 100 um channel, 60 um gap
+     - 2,268 um
+   * - Core width
+     - south row, 60 um gap, 137 um of OUTBUF, 60 um formatter band
+     - 2,525 um
+   * - Core height
+     - 2.60 mm² / 2,525 um, in whole cell rows
+     - 1,032 um, estimate
+   * - Between the macro rows
+     - 1,032 um - 2 x 137 um
+     - 758 um
+   * - Cell density outside the macros
+     - 0.65 mm² / (2.60 - 0.70) mm²
+     - 34%, estimate
+   * - Die height
+     - 16 x 85 um + 2 x (180 + 70 + 70) um
+     - 2,000 um
+   * - Core to pad ring, north and south
+     - (2,000 - 640 - 1,032) um / 2
+     - 164 um, estimate
+   * - Die width
+     - 2,525 um + 2 x (70 + 180 + 70 + 70) um
+     - 3,306 um, estimate
+   * - Hold delay cells
+     - 7 x 54 + 27 flop-driven SRAM inputs, 16.33 um² each
+     - 6,600 um², 1.0% of cells
 
 The first synthesis fixed the outline, and the die was frozen with the RTL.
 That netlist held 0.80 mm² of standard cells (run r01), so at 52% the core took

@@ -38,40 +38,46 @@ Finish                     fill to Activ 40.6%, GatPoly 16.0%, metals 39 to
 Sign-off
 --------
 
-=============  =========  =================================================
-Check          Verdict    Lines from the report
-=============  =========  =================================================
-lock, design,  pass       bench 15 of 15 runs; coverage lines 98.5%,
-bench,                    branches 94.5%; mutants 27 of 30 and 19 of 20
-coverage,
-mutants, size
-placement,     pass
-macros, grid,
-antenna,
-clocks,
-corners, sdc,
-constrained,
-exceptions
-slack          fail       setup/func/slow: -0.177 ns, dp_rst to
-                          u_eq.error_file[8][11], 8 of 14432 endpoints;
-                          the same in scan_capture; hold +0.014 ns
-electrical     fail       slew at the TRAIN macro's inputs, worst A_DIN[5]
-                          1.03 ns against 0.595 ns at the slow corner
-routing        fail       Min_Area Metal2 17313, Metal3 1692, Metal4 451;
-                          Metal_Spacing Metal2 12; one VDD to VSS short on
-                          TopMetal1 at (611.62, 1600.98)
-parasitics     fail       107 of 72007 loaded nets have no or partial
-                          parasitics
-lvs            fail       one VDD to VSS short, 24 of 25 items pass
-drc            fail       84504 markers besides the bond pads' Pad.fR;
-                          see below
-rtl,           error      Yosys stops on the final netlist: "Cannot add cell
-structure,                \clk_trunk_1 because a signal with the same name
-crossings,                was already created"
-equiv, power,
-ir, gatesim
-(final)
-=============  =========  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 49
+
+   * - Check
+     - Verdict
+     - Lines from the report
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - bench 15 of 15 runs; coverage lines 98.5%, branches 94.5%; mutants 27
+       of 30 and 19 of 20
+   * - placement, macros, grid, antenna, clocks, corners, sdc, constrained,
+       exceptions
+     - pass
+     -
+   * - slack
+     - fail
+     - setup/func/slow: -0.177 ns, dp_rst to u_eq.error_file[8][11], 8 of
+       14432 endpoints; the same in scan_capture; hold +0.014 ns
+   * - electrical
+     - fail
+     - slew at the TRAIN macro's inputs, worst A_DIN[5] 1.03 ns against 0.595
+       ns at the slow corner
+   * - routing
+     - fail
+     - Min_Area Metal2 17313, Metal3 1692, Metal4 451; Metal_Spacing Metal2
+       12; one VDD to VSS short on TopMetal1 at (611.62, 1600.98)
+   * - parasitics
+     - fail
+     - 107 of 72007 loaded nets have no or partial parasitics
+   * - lvs
+     - fail
+     - one VDD to VSS short, 24 of 25 items pass
+   * - drc
+     - fail
+     - 84504 markers besides the bond pads' Pad.fR; see below
+   * - rtl, structure, crossings, equiv, power, ir, gatesim (final)
+     - error
+     - Yosys stops on the final netlist: "Cannot add cell \clk_trunk_1
+       because a signal with the same name was already created"
 
 Causes and fixes
 ----------------
