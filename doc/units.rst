@@ -105,7 +105,11 @@ hist_last     1      this is the 32nd word of its symbol
 The eq writes HIST at ``{symbol[1:0], k}`` on port B and starts a symbol a
 fixed number of clocks after hist_last. It processes subchannel ``k`` in a
 4-clock slot, reads taps at ``4k+c`` on port A at edge ``t``, registers the
-tap at ``t+1`` and writes the saturated sum on port B at ``t+2``.
+tap at ``t+1`` and writes the saturated sum on port B at ``t+2``. The update
+itself, from the registered tap through the saturating add to the write,
+takes the one clock that the requirements fix, so the write address trails
+the registered read data by one clock and the read address by two (design
+review R1).
 
 Eq to formatter:
 
