@@ -13,17 +13,17 @@ gaura_wpmr,bench_latency_clocks_after_rst_n,349.733
 gaura_wpmr,bench_latency_clocks_before_resets,350.733
 gaura_wpmr,bench_latency_spread_clocks,0
 gaura_wpmr,bench_rst_n_restart_latency_change_clocks,1
-gaura_wpmr,cell_area_um2,1.04407e+06
+gaura_wpmr,cell_area_um2,1.04434e+06
 gaura_wpmr,core_area_um2,2.82602e+06
 gaura_wpmr,die_area_um2,6.612e+06
-gaura_wpmr,excepted_endpoints,2547
+gaura_wpmr,excepted_endpoints,2563
 gaura_wpmr,exceptions,22
-gaura_wpmr,hold_slack_ns,0.031259
+gaura_wpmr,hold_slack_ns,0.041188
 gaura_wpmr,latency_over_group_delay_clocks,-579.267
 gaura_wpmr,max_delays_ns,62.5
 gaura_wpmr,period_ns,7.5
-gaura_wpmr,power_mw,38.2209
-gaura_wpmr,setup_slack_ns,0.441637
-gaura_wpmr,synth_cells,51295
+gaura_wpmr,power_mw,37.5254
+gaura_wpmr,setup_slack_ns,0.352198
+gaura_wpmr,synth_cells,51146
 gaura_wpmr,timed_endpoints,45643
-gaura_wpmr,wire_length_um,2.66802e+06
+gaura_wpmr,wire_length_um,2.66632e+06
