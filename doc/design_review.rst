@@ -20,7 +20,8 @@ and clock stages, and gave O1 and O2, and its release run r32 one more
 each reset in each cycle of each transfer between clocks found U1 after r36.
 A review of the interface's requests that meet, worked clock by clock through
 the RTL with short simulations by a reviewer who had no part in the RTL, gave
-I1 to I6 after r36. Every fix below is part of the
+I1 to I6 after r36, and release run r38 takes the fix of I1. Every fix
+below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -322,8 +323,8 @@ specification, and the table names the test or run that shows it holds.
      - serious
      - The clock stage splits each gate's registers into groups of at most
        32 by place, each behind a copy of the gate, so that every gate leads
-       its registers by about the same time (0.47 to 0.65 ns at the slow
-       corner, ``make gate-lead`` on r36's layout). The tree builder then
+       its registers by about the same time (0.46 to 0.74 ns at the slow
+       corner, ``make gate-lead`` on r38's layout). The tree builder then
        balances the gates as sinks, and delay buffers ahead of each gate and
        at the root of the ungated tree bring every group to the latest
        one's mean. The ten latest gates take their clock one level higher
@@ -428,7 +429,8 @@ specification, and the table names the test or run that shows it holds.
        registers' box back to the box's centre and legalizes again (trial
        r33, in the flow from release run r35). The worst clock-pin slew is
        then 120.0 ps, at register y[2] of the equalizer.
-     - Sign-off's clock slew items in release runs r35 and r36; run r33.
+     - Sign-off's clock slew items in release runs r35, r36 and r38; run
+       r33.
    * - U1
      - A CAP_RESET of 12 clocks (three adc_clk periods), with adc_clk edges
        on clk edges, releases the FIFO's write side 7 clocks after it
@@ -463,6 +465,7 @@ specification, and the table names the test or run that shows it holds.
        row on a symbol in flight give the new figures.
      - Chip interface monitor (``make unit``), check reset_stop on every
        DP_RESET and CAP_RESET of the chip testbench, with its fault trial.
+       Release run r38 on the changed RTL.
    * - I2
      - After a new rst_n the latency can move by two clocks, not one: one
        from the clock at which the core first sees the FIFO write pointer

@@ -9,7 +9,7 @@ The host MAC configures it over SPI from the south side. The die measures
 and a seal ring. It goes into the 64-lead QFN of the previous part and keeps
 that board's pinout.
 
-Figures in these notes come from run r36, the layout of release 1.2, unless
+Figures in these notes come from run r38, the layout of release 1.2, unless
 another run is named with them.
 
 Pads and package
@@ -18,7 +18,7 @@ Pads and package
 The table "Pads in ring order" in the Gaura-WPMR pad list gives every pad
 with its side, position, instance, kit cell, signal or supply, direction,
 drive or supply domain and bond pad centre. It is written from the final
-database of run r36. Positions count from the north end of the west and east
+database of run r38. Positions count from the north end of the west and east
 sides and from the west end of the south and north sides, and the package
 keeps the same sides and order.
 
@@ -90,7 +90,7 @@ Port timing
 
 Every window is taken at the pads, against the named clock at its own pad, in
 functional mode, and every output drives a board load of 10 pF. The slack is
-the worst over the ports of a row on r36's layout with sign-off's
+the worst over the ports of a row on r38's layout with sign-off's
 parasitics, written by ``make port-slack`` (OpenSTA, one corner a session),
 whose figures for the soft outputs and spi_miso equal sign-off's own items.
 
@@ -101,35 +101,35 @@ whose figures for the soft outputs and spi_miso equal sign-off's own items.
    * - Ports
      - Reference
      - Window at the pads
-     - Slack in r36
+     - Slack in r38
    * - adc_data[11:0], adc_ovr
      - adc_clk rising edge
      - may change only from 2.0 ns to 12.0 ns after an edge, so setup is 18.0
        ns and hold 2.0 ns
-     - setup +16.61 ns (slow), hold +1.51 ns (slow), +1.76 ns (fast)
+     - setup +16.65 ns (slow), hold +1.47 ns (slow), +1.74 ns (fast)
    * - out_data[7:0], out_valid, out_sos
      - out_clk rising edge
      - stable from 6.0 ns before to 1.0 ns after each edge
-     - setup +0.446 ns (slow), +0.879 ns (fast), hold +5.73 ns (slow)
+     - setup +0.352 ns (slow), +0.861 ns (fast), hold +5.83 ns (slow)
    * - spi_mosi, spi_cs_n
      - spi_sclk falling edge
      - may change only from 0 to 45 ns after it, sampled on the next rising
        edge
-     - setup +3.37 ns (spi_mosi), recovery +1.76 ns (spi_cs_n), both slow;
+     - setup +3.62 ns (spi_mosi), recovery +1.91 ns (spi_cs_n), both slow;
        hold over +49 ns
    * - spi_miso
      - spi_sclk rising edge
      - stable from 45 ns before to 0 ns after the host's sampling edge
-     - setup +48.17 ns (slow), hold +2.12 ns (fast)
+     - setup +48.07 ns (slow), hold +2.19 ns (fast)
 
 The front end holds its data for only 2.0 ns, so adc_clk must reach the
-capture flops within that time. In r36 it arrives there 1.05 to 1.08 ns
-after the adc_clk pad at the slow corner and 0.43 to 0.45 ns after it at the
+capture flops within that time. In r38 it arrives there 1.07 to 1.10 ns
+after the adc_clk pad at the slow corner and 0.44 to 0.46 ns after it at the
 fast corner.
 
 The soft values change on the falling edge of out_clk, and the host samples
 them on the rising edge. The specification's budget leaves about 0.3 ns of
-setup margin at the host, and r36 has 0.446 ns. The output pads' own Liberty
+setup margin at the host, and r38 has 0.352 ns. The output pads' own Liberty
 limit is 2.1 pF at the slow corner, while their delay tables reach 15 pF, so
 keep the load on each output, trace and receiver together, at or below 15 pF.
 
@@ -207,9 +207,8 @@ that symbol. It is constant and the same after every restart by DP_RESET or
 CAP_RESET. A new rst_n can move it by up to two clk periods, one from the
 clock at which the core first sees the FIFO write pointer move where an
 adc_clk edge falls close to a clk edge, and one from the phase of out_clk,
-which restarts with rst_n. The specification
-bounds it at 1,114 clk periods for TAPS = 8. The workload bench run of r36
-measured 350.73 clk periods with no spread, and the latency report gives the
+which restarts with rst_n. The specification bounds it at 1,114 clk
+periods for TAPS = 8. The workload bench run of r38 measured 350.73 clk periods with no spread, and the latency report gives the
 figure of every restart and where the clock periods go.
 
 Power and IR drop
@@ -228,15 +227,15 @@ bank while it waits; while it streams, most of its saving comes from the
 clock tree's smaller leaf buffers.
 
 ==========================  ============  ============  ============  ============
-Power                       r36 workload  r36 stream    r15 workload  r15 stream
+Power                       r38 workload  r38 stream    r15 workload  r15 stream
                             (1.2)         (1.2)         (1.1)         (1.1)
 ==========================  ============  ============  ============  ============
-Clock network               9.8 mW        18.4 mW       36.3 mW       33.4 mW
+Clock network               9.4 mW        18.1 mW       36.3 mW       33.4 mW
 Sequential cells            9.0 mW        36.4 mW       38.2 mW       43.4 mW
-Combinational cells         5.6 mW        30.4 mW       5.7 mW        31.1 mW
+Combinational cells         5.6 mW        30.5 mW       5.7 mW        31.1 mW
 SRAMs                       1.0 mW        28.0 mW       1.0 mW        28.1 mW
-Pads                        12.8 mW       34.4 mW       13.2 mW       36.2 mW
-Total                       38.2 mW       147.5 mW      94.3 mW       172.3 mW
+Pads                        12.5 mW       32.5 mW       13.2 mW       36.2 mW
+Total                       37.5 mW       145.5 mW      94.3 mW       172.3 mW
 ==========================  ============  ============  ============  ============
 
 The r15 streaming figures are from run r20. Leakage is 0.014 mW of the
@@ -245,15 +244,15 @@ The static IR drop analysis takes the core's share (the total less the
 pads) at 1.2 V, fed from the supply pads.
 
 ==========  ================  ================  ============================
-Rail        IR drop, r36      Streaming, r36    Limit
+Rail        IR drop, r38      Streaming, r38    Limit
 ==========  ================  ================  ============================
-VDD         0.12% (1.43 mV)   0.33% (3.96 mV)   3%, the specification's
-VSS         0.10% (1.15 mV)   0.35% (4.22 mV)   3%, the specification's
+VDD         0.09% (1.09 mV)   0.31% (3.72 mV)   3%, the specification's
+VSS         0.09% (1.11 mV)   0.35% (4.18 mV)   3%, the specification's
 ==========  ================  ================  ============================
 
-The highest current density in the grid is 16.6% of the technology limit
+The highest current density in the grid is 8.9% of the technology limit
 at the workload (VDD on Metal1) and 34.1% while streaming (VSS on Metal5),
-on r36's layout with each wire segment's current taken on its own shape
+on r38's layout with each wire segment's current taken on its own shape
 (the check of run r29).
 
 Test modes
@@ -302,8 +301,8 @@ Add a hold multicycle of one clk period from clk to out_clk
 against the out_clk edge that coincides with a launch that never happens.
 ``make handoff-check`` times each model in this way at 10 pF, with the
 functional SDC's 5% derate and its uncertainties (tests/checks/handoff_board.tcl).
-On r36's layout this gives +0.250 ns of setup and +5.497 ns of hold at the
-slow corner, and +0.796 ns and +5.866 ns at the fast corner. These lie 0.08
-to 0.23 ns below sign-off's flat figures, because a model cannot credit the
+On r38's layout this gives +0.170 ns of setup and +5.613 ns of hold at the
+slow corner, and +0.783 ns and +5.902 ns at the fast corner. These lie 0.08
+to 0.22 ns below sign-off's flat figures, because a model cannot credit the
 clock path that out_clk and the soft outputs share inside the chip. The port
 timing table above, which the flat timing gives, stays the reference.

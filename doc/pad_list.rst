@@ -1,7 +1,7 @@
 Gaura-WPMR pad list
 ===================
 
-Written by flow/pad_list.tcl (make pad-list) from 6_final.odb of run r36.
+Written by flow/pad_list.tcl (make pad-list) from 6_final.odb of run r38.
 
 Positions count from 1 at the north end of the west and east sides and
 at the west end of the south and north sides. Bond pad centres are in

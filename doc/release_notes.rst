@@ -8,28 +8,29 @@ Release 1.2 is release 1.1 with clock gates on its register banks and clock
 leaves sized to their loads, for power. Function, ports, pinout, the frozen
 die and the specification's targets are those of release 1.1, and the core
 is seven rows lower, so that the smaller netlist starts at 52% of it. It is
-not signed off: its release run r36 (commit 04a18ed, built from an empty
-folder at 1cf30b9) ended in SIGNOFF FAIL on the mutant bar over all modules,
-25 of 30 against 26, with the other 29 checks and every own check passing.
-Release 1.1 at commit f2cd68c remains the signed-off release. Its earlier
-release runs, r35 (commit dab0f9f, with the leaf move but before the ECO
-stage's antenna diodes, where the stricter antenna deck marked two nets),
-r32 (commit 204bc46, before the leaf move), r19 (commit d7d3bfe, before the leaf change), r23 (commit
-68b75c0, before the tie cells were moved) and r25 (commit dd58b77, in the
-core of the RTL freeze, at 50.8%), ended the same way, and so did r27, r30
-and r31 (commits bfaf666, 8acfe2d and 0c771cf), which rebuilt r25's layout
-byte for byte, r27 with the antenna check and the new hand-off models below,
-r30 with the own proof of three mutant survivors and r31 with that of a
-fourth. After r36, a unit bench of the resets added a second open item, a
-listed miss with a CAP_RESET shorter than the specified length that no port
-shows (Known weaknesses). It changes no RTL.
+not signed off: its release run r38 (commit b8e1047, built from an empty
+folder at c31ae3b) ended in SIGNOFF FAIL on the mutant bar over all
+modules, 25 of 30 against 26, with the other 29 checks and every own check
+passing. Release 1.1 at commit f2cd68c remains the signed-off release. Its
+earlier release runs, r36 (commit 04a18ed, before the formatter's reset
+fix), r35 (commit dab0f9f, with the leaf move but before the ECO stage's
+antenna diodes, where the stricter antenna deck marked two nets), r32
+(commit 204bc46, before the leaf move), r19 (commit d7d3bfe, before the
+leaf change), r23 (commit 68b75c0, before the tie cells were moved) and r25
+(commit dd58b77, in the core of the RTL freeze, at 50.8%), ended the same
+way, and so did r27, r30 and r31 (commits bfaf666, 8acfe2d and 0c771cf),
+which rebuilt r25's layout byte for byte, r27 with the antenna check and
+the new hand-off models below, r30 with the own proof of three mutant
+survivors and r31 with that of a fourth. A unit bench of the resets keeps
+a second open item, a listed miss with a CAP_RESET shorter than the
+specified length that no port shows (Known weaknesses).
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power at the workload fell from 94.3 mW to 38.2 mW (run r17's aim: 50 mW,
+- Power at the workload fell from 94.3 mW to 37.5 mW (run r17's aim: 50 mW,
   the goal in signoff/gaura_wpmr.toml: 85 mW), and while the chip streams
-  from 172.3 mW to 147.5 mW. Run r17 took release 1.1's power apart by
+  from 172.3 mW to 145.5 mW. Run r17 took release 1.1's power apart by
   register bank first: 81% of the workload's clocks are spent in DP_RESET
   with every register clocked.
 - The RTL has 84 clock gates, where release 1.1 had 5: the delay lines,
@@ -38,7 +39,7 @@ Changes since release 1.1
   specification lists them by unit with their enables. The level-1 and
   level-2 delay lines and the error file are cleared in the sweep instead of
   in every clock of DP_RESET. The hold multiplexers of the gated banks are
-  gone: 51,327 synthesized cells against 56,052 in Yosys's statistics.
+  gone: 51,178 synthesized cells against 56,052 in Yosys's statistics.
 - The clock stage splits each gate's registers into groups of at most 32
   behind copies of the gate (268 gates in the layout), balances the tree
   through them with delay buffers, puts the divider next to its clock
@@ -99,36 +100,48 @@ Changes since release 1.1
   OpenROAD's antenna check reads over 80% of a limit, clock nets left out
   (53 in r36), because in r35 the stricter antenna deck marked two nets
   (200.7 and 213.0 against 200) that OpenROAD's check passes.
+- From run r38: the formatter clears its stage on dp_rst only in an even
+  phase (commit c31ae3b, design review I1). A clear on the edge at which
+  the soft-output registers load reached them in RTL simulation only, so
+  silicon sent one more value than the RTL after one DP_RESET in four. The
+  interface, the specification and the integration notes were corrected
+  after the same review of the requests that meet (I2 to I6), and the chip
+  interface monitor (tests/unit/chip, in ``make unit``) checks the
+  interface's rows on the macros, out_valid after each datapath reset, the
+  symbol-start copies of MU, SLICE and CONST and the TRAIN write's wait
+  beside every run of the chip testbench.
 
 ================================  ===================  ===================
-Figure                            Release 1.1 (r15)    Release 1.2 (r36)
+Figure                            Release 1.1 (r15)    Release 1.2 (r38)
 ================================  ===================  ===================
 Starting utilization              52.1%                52.0%
-Power at the workload             94.3 mW              38.2 mW
-Power while streaming             172.3 mW (r20)       147.5 mW
-Clock network                     36.3 mW              9.8 mW
+Power at the workload             94.3 mW              37.5 mW
+Power while streaming             172.3 mW (r20)       145.5 mW
+Clock network                     36.3 mW              9.4 mW
 Sequential cells                  38.2 mW              9.0 mW
 Combinational cells               5.7 mW               5.6 mW
-Synthesized cells (Yosys)         56,052               51,327
+Synthesized cells (Yosys)         56,052               51,178
 Standard-cell area                1.097 mm²            1.044 mm²
-Setup, slow (internal)            +0.428 ns            +0.442 ns
-Setup, slow (soft outputs)        +0.320 ns            +0.446 ns
-Hold, fast                        +0.0437 ns           +0.0313 ns
-Core skew, slow                   0.454 ns             0.497 ns
-Insertion, slow                   2.934 ns             3.174 ns
-Port skew in scan_shift           0.960 ns             0.952 ns
-Worst clock-pin slew, typical     129 ps               120 ps
+Setup, slow (internal)            +0.428 ns            +0.450 ns
+Setup, slow (soft outputs)        +0.320 ns            +0.352 ns
+Hold, fast                        +0.0437 ns           +0.0412 ns
+Core skew, slow                   0.454 ns             0.567 ns
+Insertion, slow                   2.934 ns             3.163 ns
+Port skew in scan_shift           0.960 ns             1.017 ns
+Worst clock-pin slew, typical     129 ps               140 ps
 Clock gates                       5                    268
-Clock buffers                     1,358                2,308
+Clock buffers                     1,358                2,212
 Hold cells                        0.69%                1.20%
 Stricter antenna deck             3 nets over 200      none
 ================================  ===================  ===================
 
+r36's figures, before the formatter's fix, are in the README beside r38's.
+
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r36 at 8 threads in a fresh clone with an
-empty build folder (runs/r36_release.rst).
+All of the following ran in run r38 at 8 threads in a fresh clone with an
+empty build folder (runs/r38_release.rst).
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of
@@ -140,12 +153,14 @@ empty build folder (runs/r36_release.rst).
   TopMetal2 spacing beside wide lines, supply current density, the stricter
   antenna deck (``make check-antenna``, no marker) and the survivor proofs
   (``make check-survivors``).
-- ``make streaming-power`` on the r36 layout.
-- ``make handoff``, ``make handoff-check`` and ``make check-trials`` on the
-  r36 layout, the clock report and the latency report.
-- Earlier, release runs r32 (before the leaf move) and r35 (before the
-  antenna diodes), each from an empty build folder, with the same sign-off
-  result. In r35 the stricter antenna deck failed (runs/r35_release.rst).
+- ``make streaming-power`` on the r38 layout.
+- ``make handoff``, ``make handoff-check``, ``make check-trials``, ``make
+  port-slack`` and ``make gate-lead`` on the r38 layout, the clock report,
+  the latency report and the pad list.
+- Earlier, release runs r32 (before the leaf move), r35 (before the
+  antenna diodes) and r36 (before the formatter's fix), each from an empty
+  build folder, with the same sign-off result. In r35 the stricter antenna
+  deck failed (runs/r35_release.rst).
 - Earlier, on r25's layout in the core of the RTL freeze: release runs r25,
   r27, r30 and r31 (runs/r25_release.rst to runs/r31_release.rst), the
   last three on the same layout rebuilt byte for byte, with the same
@@ -154,8 +169,13 @@ empty build folder (runs/r36_release.rst).
   their failing trials.
 - After r36, in the working folder: the unit bench tb_resets (``make
   unit``), which asserts each reset in each cycle of each transfer between
-  clocks from random states, and ``make port-slack`` and ``make gate-lead``
-  on r36's layout.
+  clocks from random states.
+- Before r38, in the working folder: the chip interface monitor beside all
+  ten runs of the chip testbench on the fixed RTL, with its five fault
+  trials, every unit bench, and sign-off's bench, coverage and mutant
+  checks on the fixed RTL. ``.ci/run`` in a fresh clone of commit fb323fd,
+  beside a copy of the lock and with an empty HOME, passed all 8 steps in
+  18 min 10 s.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -165,13 +185,16 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- A second fresh clone (run r37) built r36's databases byte for byte and
-  a GDS equal by strmcmp, but ran no sign-off of its own, as run r34 did
-  for r32's. r36's databases up to routing also equal r35's.
+- No second fresh clone has rebuilt r38's layout. One (run r37) built
+  r36's databases byte for byte and a GDS equal by strmcmp, as run r34 did
+  for r32's.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
-  simulation. The proofs of 4, 15, 32 and 14 hold while scan_en is low, at
-  RTL, within their scopes, and the proof of 14 from a start with no
-  OUTBUF access in flight, as after either reset.
+  simulation. The proofs of 5, 15 and 32 hold while scan_en is low, at
+  RTL, within their scopes. Why the command's mutant 2 passes the chip
+  testbench, while the change that it names fails it, was not traced
+  inside the command.
+- The core skew's margin in r38 (33 ps) and the clock stage's fewer delay
+  buffers (318 against 412) were read, not traced to a cause.
 - Global placement aims the nets into OUTBUF, the upright macro, 282.9 um
   off their pins. The cause was read in the placer's public source, not in
   the installed build's. A workaround was tried at placement only (run
@@ -179,19 +202,22 @@ What was not checked
 - The clock stage's later mean flop arrival in r32, which takes 0.12 ns
   of the insertion margin, was not traced beyond the tree builder's tree.
 - The ECO stage's 80% antenna margin rests on the two nets of r35. One
-  gate pin in r36 is over 80% again after the ECO stage's routing round,
-  without a diode, and the stricter deck passes it.
+  gate pin in r36 was over 80% again after the ECO stage's routing round,
+  without a diode, and none in r38. The stricter deck passes both.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These stand in the README with their figures: the narrow window of the
-divider's clock (0.25 ns for out_clk at its pad input and 0.25 ns on
-sign-off's port skew in r36), the divider left out of the core skew, the
-larger clock tree above the gates (7.3 mW of the clock network's 9.8 mW),
+divider's clock (0.43 ns for out_clk at its pad input and 0.18 ns on
+sign-off's port skew in r38), the divider left out of the core skew, the
+core skew's 33 ps of margin in r38, the larger clock tree above the gates
+(6.9 mW of the clock cells' 9.4 mW),
 the small share of the streaming saving that the gates themselves give,
 the antenna margin of the ECO stage, the MAC gates' three clocks into
-DP_RESET, and the others that release 1.1 listed. A CAP_RESET of 12 to 15
+DP_RESET, the two interface rows that the chip testbench never exercises
+(a mid-symbol write of MU, SLICE or CONST and a TRAIN write held back by a
+slicer read), and the others that release 1.1 listed. A CAP_RESET of 12 to 15
 clocks, below the specified 2,450 ns and made only by the unit bench, lets
 the FIFO's write side refuse a sample inside the sweep when adc_clk edges
 fall on clk edges. No port shows it, and the run stays in ``make unit`` as

@@ -483,16 +483,17 @@ rises, while the steps already in flight drain.
 No valid, request or macro-enable bit sits behind a gate: those are cleared
 by dp_rst or rst_n and clocked in every clock, so dp_rst acts on them in one
 clock as before. The formatter's stage is the exception, since dp_rst clears
-it only in an even phase (see the resets table). Every enable is a register output or a few gate levels
-behind one, so it settles long before the gate's clock input, which leads
-the flops' clock by the gate and the tree below it (0.47 to 0.65 ns at the
-slow corner, ``make gate-lead`` on r36's layout).
+it only in an even phase (see the resets table). Every enable is a
+register output or a few gate levels behind one, so it settles long before
+the gate's clock input, which leads the flops' clock by the gate and the
+tree below it (0.46 to 0.74 ns at the slow corner, ``make gate-lead`` on
+r38's layout).
 
 The tree is balanced through the gates. The clock stage splits the
 registers of each gate into groups of at most 32 by place, each behind a
 copy of the gate at its centre, so that every gate leads its registers by
 about the same time (268 gates in the layout for the 84 of the RTL, with a
-median lead of 0.50 ns at the slow corner, ``make gate-lead`` on r36's
+median lead of 0.50 ns at the slow corner, ``make gate-lead`` on r38's
 layout). The tree builder then takes the gates as sinks. Below
 each gate one buf_8 drives the leaf buffers, each a buf_4 with at most 8
 registers, and the ungated registers' clusters have buf_4 leaves too; the

@@ -47,6 +47,7 @@ r34  1d7fa7a  GDS, other clone     +0.374  0       +0.033   0         not run   
 r35  dab0f9f  release, FAIL        +0.446  0       +0.031   0         0             1.04 mm2   r35_release.rst
 r36  04a18ed  release, FAIL        +0.442  0       +0.031   0         0             1.04 mm2   r36_release.rst
 r37  7dbf2ea  GDS, other clone     +0.442  0       +0.031   0         not run       1.04 mm2   r36_release.rst
+r38  b8e1047  release, FAIL        +0.352  0       +0.041   0         0             1.04 mm2   r38_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -115,7 +116,9 @@ deck marks two nets. r36 adds the ECO stage's diodes on the gate pins near
 an antenna limit and is the release run of that commit from an empty
 folder; it ends as r32, with every own check passing. r37 is a second
 fresh clone built to the GDS, with r36's databases byte for byte; its row
-gives r36's sign-off figures.
+gives r36's sign-off figures. r38 is the release run, from an empty folder,
+of the formatter's reset fix (design review I1); it ends as r36, with every
+own check passing, and its WNS is the soft outputs' setup.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's
@@ -129,6 +132,7 @@ area 1.040 mm2, setup +0.295 ns, hold +0.0414 ns), and r25 from its own
 (wire length 2.650 m, setup +0.250 ns, hold +0.0319 ns), and r32 from its
 own (core 2.826 mm2, setup +0.374 ns, hold +0.0330 ns, power 38.17 mW),
 and r35 and r36 from their own (setup +0.446 and +0.442 ns, hold
-+0.0313 ns). In r08, r09 and r10 the second clone,
++0.0313 ns), and r38 from its own (setup +0.352 ns, hold +0.0412 ns, power
+37.53 mW, synthesized cells 51,146). In r08, r09 and r10 the second clone,
 rebuilt in another folder, gave byte-identical routed and final databases,
 and so did r11 and r12 at 7 and 8 threads.

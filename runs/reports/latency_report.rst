@@ -1,8 +1,8 @@
 Gaura-WPMR latency
 ==================
 
-Written by tests/latency/latency_report.py from run r36, the bench logs that
-tests/latency/run_probe.py wrote at commit 04a18ed. Do not edit it by hand.
+Written by tests/latency/latency_report.py from run r38, the bench logs that
+tests/latency/run_probe.py wrote at commit b8e1047. Do not edit it by hand.
 
 Latency is counted in clk periods (7.5 ns) from the FIFO write of sample
 ``32s+31``, one adc_clk period after the edge that captured it at the pins, to
@@ -60,9 +60,11 @@ resets seed=4 adc_phase_ps=7600   after rst_n with both CTRL resets set  350.987
 The longest latency is 350.987 clocks, 763.0 clocks inside the bound. A restart
 by DP_RESET, CAP_RESET or both did not change the latency. A restart by rst_n
 changed it by at most one clock, because rst_n chooses the read phase and the
-out_clk phase again. The fraction of a clock is the adc_clk phase against clk,
-which each run sets (adc_phase_ps) and which stays fixed on a board while both
-clocks run.
+out_clk phase again. On a chip it can move by up to two clocks, since the read
+phase can also move by one where an adc_clk edge falls close to a clk edge,
+while the synchronizers of these runs resolve every edge the same way. The
+fraction of a clock is the adc_clk phase against clk, which each run sets
+(adc_phase_ps) and which stays fixed on a board while both clocks run.
 
 Where the clocks go
 -------------------
