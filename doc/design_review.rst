@@ -428,7 +428,8 @@ specification, and the table names the test or run that shows it holds.
      - The clock stage moves each leaf that stands over 50 um outside its
        registers' box back to the box's centre and legalizes again (trial
        r33, in the flow from release run r35). The worst clock-pin slew is
-       then 120.0 ps, at register y[2] of the equalizer.
+       then 120.0 ps in r35 and r36 and 139.9 ps in r38, at register y[2]
+       of the equalizer each time.
      - Sign-off's clock slew items in release runs r35, r36 and r38; run
        r33.
    * - U1

@@ -94,8 +94,9 @@ Changes since release 1.1
   slew rose to 145.8 ps.
 - From run r35: the clock stage moves each leaf buffer that stands over
   50 um outside its registers' box back to the box's centre, as trial r33
-  did. The worst clock-pin slew is 120.0 ps at the typical corner, against
-  145.8 ps in r32 and sign-off's 150 ps.
+  did. The worst clock-pin slew is 120.0 ps at the typical corner in r35
+  and r36 and 139.9 ps in r38, against 145.8 ps in r32 and sign-off's
+  150 ps.
 - From run r36: the ECO stage puts a diode beside each gate pin that
   OpenROAD's antenna check reads over 80% of a limit, clock nets left out
   (53 in r36), because in r35 the stricter antenna deck marked two nets
@@ -140,8 +141,9 @@ r36's figures, before the formatter's fix, are in the README beside r38's.
 What was checked
 ~~~~~~~~~~~~~~~~
 
-All of the following ran in run r38 at 8 threads in a fresh clone with an
-empty build folder (runs/r38_release.rst).
+The first four items ran in run r38, in a fresh clone with an empty build
+folder (runs/r38_release.rst): the flow and the release sign-off at 8
+threads, and the later reports at 2 to 4 threads each.
 
 - The sign-off command under its release bars, with every check that applies
   to a flat chip. Every check but mutants passed, the record of

@@ -14,9 +14,10 @@ RTL from an empty build folder.
 Change
 ------
 
-The change is one clause of soft_formatter.sv. Before the release run, the
-chip testbench passed on the changed RTL (sign-off's bench check, 15 of 15
-items), and so did every unit bench and the new chip interface monitor,
+The change is one clause of soft_formatter.sv. Before the release run, in a
+scratch clone with the same change (without its comment lines), the chip
+testbench passed (sign-off's bench check, 15 of 15 items), and so did every
+unit bench, and in the working folder the new chip interface monitor,
 whose reset_stop check holds out_valid low from the fourth clk edge after
 a DP_RESET or CAP_RESET write lands. Synthesis maps the whole netlist anew
 (ABC), so the change moves every figure of the layout a little although the
@@ -50,14 +51,18 @@ into it and took out release 1.1's formatter survivor (mutant 14 up to r37)::
     SIGNOFF FAIL gaura_wpmr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Mutant 2 is described as a change that the chip testbench catches in every
-run. Set by hand in a copy of the RTL (the stage's value in dp_rst set to 1),
-it failed all ten runs of sign-off's bench check at clock 32 with "out_valid
-high during a reset or the start-up sweep", and the chip monitor's trial
-stage_valid_set_in_reset, which makes the same change, fails the chip
-testbench in all five runs that it takes. The command's own repeat of
-mutant 2's last run (mutants/runs/2.log.cmd), and the same binary in the
-resets run of seed 1 and the workload and fifo runs, end in BENCH PASS,
-and the resets run prints the same lines with mutant 2 on as with no mutant.
+run. Set by hand in a scratch clone of the fixed RTL (the stage's value in
+dp_rst set to 1), it failed all ten runs of sign-off's bench check at clock
+32 with "out_valid high during a reset or the start-up sweep", and the chip
+monitor's trial stage_valid_set_in_reset, which makes the same change,
+fails the chip testbench in all five runs that it takes (working folder,
+``python3 tests/unit/chip/run.py --trials``). In the mutant check of that
+scratch clone, whose draw equals r38's, the command's own repeat of mutant
+2's last run (mutants/runs/2.log.cmd), and the same binary in the resets
+run of seed 1 and the workload and fifo runs, ended in BENCH PASS, and the
+resets run printed the same lines with mutant 2 on as with no mutant. In
+r38 the command's repeat of mutant 2 (its spi run) ends in BENCH PASS as
+well.
 The pending row names this with the other four survivors, which are those
 of r36 (mutant 4 is now numbered 5).
 
@@ -116,7 +121,7 @@ the new placement.
 
 The clock tree has 268 gates and 2,212 buffers (tests/power/tree_summary.py:
 149, 302, 1,437 and 323 of buf_16, buf_8, buf_4 and buf_2, and one delay
-cell), against 2,308 in r36, and 376 of the tree builder's load inverters.
+cell), against 2,308 in r36, and 375 load inverters of the tree builder.
 The tree above the gates takes 6.91 of the clock cells' 9.44 mW.
 
 Report lines

@@ -72,12 +72,12 @@ r20), a saving of 16% there.
 | Latency | constant, at most 184 + 4 D clocks (1,114 at D = 232.5) | 350.73 clocks, spread 0; the same after DP_RESET and CAP_RESET; within one clock after rst_n in simulation, up to two on a chip; at most 350.99 over the reset runs | bench r38; latency report r38 |
 | Size | about 31,000 cells | 51,146 cells by sign-off's count (62,000 planned, bar 93,000); Yosys's statistics give 51,178 with the pads and SRAMs | r38 |
 | Core utilization at start | 52% | 52.0% (55.6% once the scan flops are in) | r38 |
-| Setup, slow corner, every mode | 0 ns | +0.450 ns between registers (func and scan_capture); scan_shift +30.2 ns between registers, +9.69 ns at the outputs against the tester's timing | r38 |
+| Setup, slow corner, every mode | 0 ns | +0.450 ns between registers (func and scan_capture); scan_shift +30.2 ns at the inputs, +9.69 ns at the outputs against the tester's timing | r38 |
 | Hold, every corner and mode | 0 ns | +0.0412 ns (fast, every mode); +0.209 ns at the slow corner | r38 |
 | Soft outputs against out_clk | 6.0 / -1.0 ns at 10 pF | setup +0.352 ns (slow), +0.861 ns (fast) | r38 |
 | Core skew across flops and SRAM pins | 0.6 ns | 0.567 ns slow, 0.225 ns fast, with the divider flop left out as the source of clk_div2 (design review S6); clk_div2 registers 0.104 ns against the clk registers that launch into them | r38 |
 | Port skew (sign-off's bar) | 1.2 ns | 1.017 ns (scan_shift, slow, the divider) | r38 |
-| Insertion delay from the pad | 3.5 ns | 3.163 ns slow, 1.356 ns fast; clk_div2 registers 2.930 ns; out_clk at its pad input 3.071 ns | r38 |
+| Insertion delay from the pad | 3.5 ns | 3.163 ns slow, 1.356 ns fast; clk_div2 registers 2.930 ns (3.040 ns in scan_capture); out_clk at its pad input 3.071 ns | r38 |
 | Hold buffers | under 8% of cell area | 1.20% (765 cells) | r38 |
 | Static IR drop | 3% per rail | 0.09% VDD, 0.09% VSS; 0.31% and 0.35% while streaming | r38 |
 | Power | none given; goal 85 mW, aim 50 mW | 37.5 mW, estimate (workload, typical corner, activity without cell delays); 145.5 mW while streaming | r38 |
@@ -453,8 +453,9 @@ Weaknesses found and not yet answered:
   out_clk at its pad input and the clk_div2 registers must stay under
   3.5 ns. In r38 the margins are 0.18 ns on the port skew (1.017 ns
   against 1.2 ns), 0.43 ns for out_clk (3.071 ns) and 0.57 ns for the
-  clk_div2 registers (2.930 ns), where r36 had 0.25, 0.25 and 0.44 ns and
-  r25 0.17, 0.475 and 0.585 ns. The divider is tuned to 1.1 ns before the
+  clk_div2 registers (2.930 ns in func, and 0.46 ns at 3.040 ns in
+  scan_capture), where r36 had 0.25, 0.25 and 0.44 ns and r25 0.17, 0.475
+  and 0.585 ns, each in func. The divider is tuned to 1.1 ns before the
   mean flop arrival (sign-off read 1.017 ns in r38), and since
   r32 the clock stage sets that mean about 0.09 ns later than in r25,
   because the tree builder's tree reaches the latest gates' registers later
