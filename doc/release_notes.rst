@@ -178,6 +178,9 @@ threads, and the later reports at 2 to 4 threads each.
   checks on the fixed RTL. ``.ci/run`` in a fresh clone of commit fb323fd,
   beside a copy of the lock and with an empty HOME, passed all 8 steps in
   18 min 10 s.
+- After r38: ``.ci/run`` in a fresh clone of commit 5178381, which carries
+  r38's documents, passed all 8 steps in 15 min 44 s, and run r39 rebuilt
+  r38's layout in a second fresh clone.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -187,9 +190,9 @@ What was not checked
 - Power is an estimate at the typical corner, from the workload's activity
   without cell delays, over the whole workload run or over its streaming
   part (200 to 238 us). No other traffic was measured.
-- No second fresh clone has rebuilt r38's layout. One (run r37) built
-  r36's databases byte for byte and a GDS equal by strmcmp, as run r34 did
-  for r32's.
+- A second fresh clone (run r39) built r38's databases byte for byte and
+  a GDS equal by strmcmp, but ran no sign-off of its own, as runs r37 and
+  r34 did for r36's and r32's.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 5, 15 and 32 hold while scan_en is low, at
   RTL, within their scopes. Why the command's mutant 2 passes the chip

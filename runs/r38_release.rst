@@ -234,10 +234,17 @@ chain 0 at position 97, a register behind that gate::
       scan: chain 0 first flop with a wrong bit: position 97 (u_core.u_tree.u_l4.g_pending\[1\].lo\[5\]$_DFF_P_)
     trials: 8 passed, 0 failed
 
+Afterwards, run r39 cloned commit 5178381 (whose stage inputs equal
+c31ae3b's) into another empty folder beside its own copy of the lock and
+ran ``make final THREADS=8`` in 90 min. Every database from the synthesized
+netlist to 6_final.odb and the DEF equal r38's byte for byte, and KLayout's
+strmcmp finds the two GDS files equal (exit 0, no difference reported).
+r39 ran no sign-off of its own. ``.ci/run`` in a fresh clone of commit
+5178381, beside a copy of the lock and with an empty HOME, passed all 8
+steps in 15 min 44 s.
+
 Not run
 -------
 
-No second clone rebuilt r38's layout, so its repeatability rests on the
-second-clone runs of earlier release runs (r21, r24, r26, r34 and r37). The
-latency report ran in the release clone after the release run and gives the
+The latency report ran in the release clone after the release run and gives the
 same figures as in r36, since the change acts only while dp_rst is high.

@@ -34,8 +34,9 @@ the command's own run of it passes (see Open). The other 29 checks passed,
 the record among them, and every own check passed: floorplan (with no
 listed miss), scan shift, four-state, clocks with the SRAM table,
 TopMetal2 spacing, current density, the stricter antenna check (0 markers)
-and the survivor proofs. The figures below are r38's. Release 1.1 at
-commit f2cd68c (run r15) remains the signed-off release. A second open
+and the survivor proofs. The figures below are r38's, and run r39, a
+second fresh clone of commit 5178381, rebuilt its databases byte for byte.
+Release 1.1 at commit f2cd68c (run r15) remains the signed-off release. A second open
 item is a listed miss of a unit bench, with a CAP_RESET below the
 specified length, which no port shows (see Open).
 
@@ -130,7 +131,8 @@ what was and was not checked. runs/r27_release.rst, runs/r30_release.rst
 and runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d
 and 0c771cf, whose layout is r25's. Commits after b8e1047 change only
 documents, records, the reports written from r38 and signoff/pending, none
-of them an input of a flow stage.
+of them an input of a flow stage, and run r39 rebuilt r38's layout from
+commit 5178381.
 
 ## Hand-off
 
@@ -287,7 +289,7 @@ Closed:
   threads on r35's routed database gave r36's ECO and final databases.
   Run r37, a second fresh clone built to the GDS at 8 threads, gave every
   database and the DEF of r36 byte for byte and a GDS equal by strmcmp.
-  No second clone has rebuilt r38's layout.
+  Run r39 did the same for r38's build (commit 5178381).
 - The clock stage balances the tree through the gates (run r18): core skew
   0.567 ns, insertion 3.163 ns, clk_div2 registers 2.930 ns and out_clk at
   its pad input 3.071 ns at the slow corner in r38.
