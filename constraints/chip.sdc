@@ -6,7 +6,8 @@ set_input_transition 1.0 [all_inputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# rst_n asserts at once and is released through a synchronizer in each domain, or straight to the flops in test modes.
+# rst_n asserts at once and is released through a synchronizer in the clk and adc_clk domains, straight to the SPI flops,
+# and straight to every flop in test modes.
 # Bound it as the mode sets and drop hold, which has no meaning for an input without a clock.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

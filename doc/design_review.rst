@@ -20,8 +20,8 @@ and clock stages, and gave O1 and O2, and its release run r32 one more
 each reset in each cycle of each transfer between clocks found U1 after r36.
 A review of the interface's requests that meet, worked clock by clock through
 the RTL with short simulations by a reviewer who had no part in the RTL, gave
-I1 to I6 after r36, and release run r38 takes the fix of I1. Every fix
-below is part of the
+I1 to I6 after r36, and release run r38 takes the fix of I1. A reading of
+the ports against the RTL after r38 gave I7. Every fix below is part of the
 specification, and the table names the test or run that shows it holds.
 
 .. list-table::
@@ -515,3 +515,20 @@ specification, and the table names the test or run that shows it holds.
      - None in the RTL. The interface says that rst_n forces out_clk and
        the soft outputs low at once, and when out_clk rises again.
      - Reading of the RTL only (the reset synchronizer and the divider).
+   * - I7
+     - The host keeps spi_cs_n low and spi_sclk running while rst_n rises.
+       The SPI flops leave reset straight from rst_n, so a rising edge of
+       spi_sclk inside their recovery or removal window can be taken by
+       the bit counter and missed by the shift register, and the transfer
+       that goes on is garbled. The interface said that counting starts at
+       the first edge after rst_n, and the crossing waiver rested on a host
+       rule that no document gave.
+     - minor
+     - None in the RTL, because a clock that stops between transfers
+       cannot release a reset through a synchronizer. The interface and the
+       bring-up order require that spi_sclk does not rise within 50 ns of
+       rst_n rising while spi_cs_n is low, and the waiver's reason rests on
+       that rule.
+     - Reading of the RTL only (the SPI slave). Unit bench tb_resets cuts
+       each transfer at rst_n and keeps to the rule, and RTL simulation has
+       no recovery or removal window.

@@ -158,8 +158,10 @@ Gaura-WPMR interface description.
 Reset and bring-up
 ------------------
 
-rst_n asserts at once and leaves each clock domain through its own
-synchronizer. The specification's Resets section gives these minimum lengths:
+rst_n asserts at once and leaves the clk and adc_clk domains through a
+synchronizer each. The SPI domain leaves reset straight from rst_n, because
+spi_sclk stops between transfers. The specification's Resets section gives
+these minimum lengths:
 
 ==============  ===============================================================
 Reset           Minimum length
@@ -179,8 +181,9 @@ Bring the chip up in this order:
 #. Drive test_mode and scan_en low, and keep them low in normal operation.
 #. Bring up VDD and IOVDD and start clk and adc_clk.
 #. Hold rst_n low for at least 200 ns with both clocks running, then release
-   it. out_clk starts, and the chip chooses its read phase at the first sample
-   written into the FIFO (STATUS bit 12).
+   it. While spi_cs_n is low, spi_sclk must not rise within 50 ns of rst_n
+   rising. out_clk starts, and the chip chooses its read phase at the first
+   sample written into the FIFO (STATUS bit 12).
 #. Write the configuration (MU, SLICE, TRAIN_START, TRAIN_LEN, CONST0 to
    CONST3, IRQ_EN). CTRL.DP_RESET is set from rst_n, so the datapath waits.
 #. Write TRAIN_ADDR = 0 and then the 256 training words (32 symbols of 8

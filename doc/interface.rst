@@ -35,8 +35,10 @@ ADC input
 
 adc_data and adc_ovr are captured on the rising edge of adc_clk. The sample
 captured at edge ``E`` is written into the FIFO at edge ``E+1``. The front end
-must hold one sample per adc_clk period. adc_ovr of any sample sets
-STATUS.ADC_OVR when that sample is read.
+must hold one sample per adc_clk period. adc_ovr of a sample sets
+STATUS.ADC_OVR when that sample is read, 9 to 10 clk periods after its FIFO
+write at a fill of two. A sample discarded in reset or in the sweep sets
+nothing.
 
 Soft-value output
 -----------------
@@ -50,16 +52,17 @@ Between values out_valid is low and out_data and out_sos are zero. A symbol's
 stays low until the first value of symbol 0 after each start of the datapath,
 so the first valid value always carries out_sos.
 
-rst_n low forces out_clk, out_valid, out_sos and out_data low at once, so an
-out_clk high phase in progress can end early. out_clk rises again at the
+rst_n low forces out_clk, out_valid, out_sos, out_data, irq and spi_miso low
+at once, so an out_clk high phase in progress can end early. out_clk rises again at the
 third clk edge after rst_n rises, or at the fourth where rst_n rises close to
 a clk edge.
 
 SPI
 ---
 
-The SPI slave uses mode 0 (CPOL 0, CPHA 0), MSB first. spi_cs_n low opens a
-transfer. The first byte is the command: bit 7 is 1 for a read and 0 for a
+The SPI slave uses mode 0 (CPOL 0, CPHA 0), MSB first. Each phase of
+spi_sclk lasts at least 50 ns, and the clock may pause in either phase.
+spi_cs_n low opens a transfer. The first byte is the command: bit 7 is 1 for a read and 0 for a
 write, bits 6:0 are the register address.
 
 - Write: the command is followed by 16 data bits. The register is written
@@ -70,11 +73,13 @@ write, bits 6:0 are the register address.
   rising edge of spi_sclk. The host samples data bit 15 on the 17th rising
   edge of the transfer and bit 0 on the 32nd. Later bits are 0.
 
-spi_miso is 0 while spi_cs_n is high. The value read is the register's value
+spi_miso is 0 at every other bit of a transfer, the command byte and every
+bit of a write included, and while spi_cs_n is high. The value read is the register's value
 when the read request has crossed into the core, 2 to 3 clk periods after the
 8th rising edge of spi_sclk, so a change within that window may or may not be
 seen. A read of an unused address returns 0 and a write to it is ignored.
 
+While spi_cs_n is low, spi_sclk must not rise within 50 ns of rst_n rising.
 rst_n holds the SPI bit counter at 0, and counting starts again at the first
 rising edge of spi_sclk after rst_n rises. The edges of a transfer that come
 while rst_n is low are lost, and those after it are taken as a new transfer,
@@ -93,8 +98,10 @@ Address  Name         Access  Fields
 0x01     CTRL         RW      [0] DP_RESET, [1] CAP_RESET; reset 0x0001
 0x02     STATUS       R/W1C   [0] OVERFLOW, [1] UNDERFLOW, [2] ADC_OVR
                               (sticky, write 1 to clear); [8] RUNNING,
-                              [9] TRAINING, [11:10] read phase,
-                              [12] read phase chosen (read only)
+                              [9] TRAINING, 1 while the symbol begun at
+                              the last symbol start is a training symbol;
+                              [11:10] read phase, [12] read phase chosen
+                              (read only)
 0x03     IRQ_EN       RW      [2:0] enable for STATUS[2:0]
 0x04     MU           RW      [3:0] TRAIN shift, [7:4] TRACK shift;
                               reset 0x0088
@@ -121,7 +128,9 @@ CTRL.DP_RESET.
 Register writes take effect in the core within 10 clk periods of the 24th
 SPI bit. A new MU, SLICE or CONST value is taken at the next symbol start and
 used for that whole symbol. A symbol starts when the slicer begins it, 16 clk
-periods after the equalizer has taken the symbol's last history word. The tap
+periods after the equalizer has taken the symbol's last history word, which
+is 8 or 9 clk periods, the same until the next rst_n, before out_sos of that
+symbol rises. The tap
 updates use MU one symbol later, as the delayed LMS update requires.
 TRAIN_START and TRAIN_LEN are read at each symbol start.
 

@@ -57,9 +57,10 @@ Filter tree
 The input of level 1 is the 12-bit ADC sample, sign-extended to 16 bits.
 Every level input and output sample is 16 bits.
 
-The low-pass prototype ``h0[0..2T-1]`` (``T`` = TAPS) is an orthonormal
-Daubechies filter of length ``2T``, quantized to 12-bit signed integers with
-unity at 2048 (``h0q = round(2048 * h0)``). The high-pass filter is
+The low-pass prototype ``h0[0..2T-1]`` (``T`` = TAPS) is the minimum-phase
+orthonormal Daubechies filter of length ``2T``, quantized to 12-bit signed
+integers with unity at 2048 (``h0q = round(2048 * h0)``). At TAPS = 8,
+``h0q`` starts 111, 641, 1384, 1199. The high-pass filter is
 ``h1[n] = (-1)**n * h0[2T-1-n]``. The model generates the table
 (``rtl/wpmr_coef_pkg.sv``) from these definitions.
 

@@ -99,13 +99,13 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "rst_n clears the SPI domain directly. The master holds spi_cs_n high and spi_sclk low while rst_n is released, so no clock edge meets the release"
+reason = "rst_n clears the SPI domain directly, because spi_sclk stops between transfers. The interface description's SPI section requires that spi_sclk does not rise within 50 ns of rst_n rising while spi_cs_n is low, which covers the release's path to these flops (bounded to 7.5 ns) and their recovery and removal. While spi_cs_n is high, the clear holds the bit counter, the shift register and spi_miso, and the request toggle and the response synchronizer load their reset values whatever spi_sclk does"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The chip reset asserts at once and leaves each domain through its own synchronizer"
+reason = "The chip reset asserts at once and leaves the clk and adc_clk domains through their own synchronizers"
 
 [[crossing]]
 scheme = "other"

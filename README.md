@@ -225,8 +225,9 @@ Closed:
 - Specification, interface description, integration notes and pad list
   (doc/), with the design review table, whose cases S6 to S13 cover the
   change of the clock structure after the freeze, S14 the ECO stage's
-  incremental route, G1 to G8 the clock gates of release 1.2 and I1 to I6
-  a review of the interface's requests that meet.
+  incremental route, G1 to G8 the clock gates of release 1.2, I1 to I6
+  a review of the interface's requests that meet and I7 the SPI domain at
+  the release of rst_n.
 - Bit-exact Python model, coefficient generator and test vectors, with the
   model's own tests (`make model-test`, `make check-vectors`).
 - RTL of all units at full size, with unit testbenches (`make unit`).
@@ -381,7 +382,8 @@ Open (signoff/pending):
   on commits 126e79c, 6821096, d12fd27, 7dbf2ea and 8654b46 gave the same
   survivors and the same three other mutants proved equivalent each time.
   The fix moved the draw by one place in the formatter, and release run r38
-  and the mutant check alone on c31ae3b (4 min 37 s at 4 jobs) give the new
+  and the mutant check alone on c31ae3b (4 min 37 s at 4 jobs) and on
+  5c40ad0 (3 min 2 s at 8 jobs, on a newly installed machine) give the new
   draw, with the command unchanged since r20.
 
   | Mutant | Change | Why no run catches it, and what stands in |
