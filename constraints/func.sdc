@@ -15,7 +15,7 @@ source $constraints/adc.sdc
 source $constraints/spi.sdc
 source $constraints/soft_out.sdc
 
-# Release rst_n to its synchronizers within one clk period
+# Release rst_n to its synchronizers and the SPI flops within one clk period
 set reset_bound 7.5
 source $constraints/chip.sdc
 source $constraints/scan_idle.sdc

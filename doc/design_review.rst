@@ -529,6 +529,7 @@ specification, and the table names the test or run that shows it holds.
        bring-up order require that spi_sclk does not rise within 50 ns of
        rst_n rising while spi_cs_n is low, and the waiver's reason rests on
        that rule.
-     - Reading of the RTL only (the SPI slave). Unit bench tb_resets cuts
-       each transfer at rst_n and keeps to the rule, and RTL simulation has
-       no recovery or removal window.
+     - Reading of the RTL only (the SPI slave). Unit bench tb_resets stops
+       spi_sclk at rst_n and raises spi_cs_n before its next edge, so it
+       keeps to the rule, and RTL simulation has no recovery or removal
+       window.

@@ -36,8 +36,8 @@ ADC input
 adc_data and adc_ovr are captured on the rising edge of adc_clk. The sample
 captured at edge ``E`` is written into the FIFO at edge ``E+1``. The front end
 must hold one sample per adc_clk period. adc_ovr of a sample sets
-STATUS.ADC_OVR when that sample is read, 9 to 10 clk periods after its FIFO
-write at a fill of two. A sample discarded in reset or in the sweep sets
+STATUS.ADC_OVR one clk period after that sample is read, 9 to 10 clk periods
+after its FIFO write at a fill of two. A sample discarded in reset or in the sweep sets
 nothing.
 
 Soft-value output

@@ -66,11 +66,13 @@ Resets inside the core
 ----------------------
 
 ``rst_n`` from the pad is synchronized into clk (``rst_clk_n``) and adc_clk
-(``rst_adc_n``). Control flops use these as asynchronous resets. The
-datapath reset ``dp_rst`` is a registered, active-high, synchronous clear in
-the clk domain, high while ``rst_clk_n`` is low, CTRL.DP_RESET is set, or a
-capture restart is in progress, and for one clock after. Units clear their
-control state on ``dp_rst``. Pipeline data registers need no reset.
+(``rst_adc_n``). Control flops use these as asynchronous resets, except
+the SPI slave's, which take ``rst_n`` directly because spi_sclk stops
+between transfers. The datapath reset ``dp_rst`` is a registered,
+active-high, synchronous clear in the clk domain, high while ``rst_clk_n``
+is low, CTRL.DP_RESET is set, or a capture restart is in progress, and for
+one clock after. Units clear their control state on ``dp_rst``. Pipeline
+data registers need no reset.
 
 Signals between units
 ---------------------
