@@ -111,6 +111,14 @@ Changes since release 1.1
   interface's rows on the macros, out_valid after each datapath reset, the
   symbol-start copies of MU, SLICE and CONST and the TRAIN write's wait
   beside every run of the chip testbench.
+- After run r38, documents only: the interface description requires that
+  spi_sclk does not rise within 50 ns of rst_n rising while spi_cs_n is
+  low, since the SPI flops leave reset straight from rst_n (design review
+  I7), and the waiver of that crossing rests on this rule. It also gives
+  where a symbol starts as seen at out_sos, the meaning of
+  STATUS.TRAINING, when adc_ovr sets STATUS.ADC_OVR, spi_miso outside the
+  data bits of a read, irq and spi_miso in rst_n, and the phases of
+  spi_sclk. The specification names the minimum-phase filter.
 
 ================================  ===================  ===================
 Figure                            Release 1.1 (r15)    Release 1.2 (r38)
