@@ -189,6 +189,10 @@ threads, and the later reports at 2 to 4 threads each.
 - After r38: ``.ci/run`` in a fresh clone of commit 5178381, which carries
   r38's documents, passed all 8 steps in 15 min 44 s, and run r39 rebuilt
   r38's layout in a second fresh clone.
+- After the interface's new rules: release run r40, ``make final`` and
+  ``make release`` at 8 threads in a fresh clone of commit 1b27a7e on a
+  newly installed machine, ended as r38 with the record's 28 figures equal,
+  and ``.ci/run`` on the same commit passed all 8 steps in 12 min 51 s.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +204,9 @@ What was not checked
   part (200 to 238 us). No other traffic was measured.
 - A second fresh clone (run r39) built r38's databases byte for byte and
   a GDS equal by strmcmp, but ran no sign-off of its own, as runs r37 and
-  r34 did for r36's and r32's.
+  r34 did for r36's and r32's. Release run r40 was compared with r38 by
+  its figures only, since r38's databases were not kept on the newly
+  installed machine.
 - Surviving mutant 17 was not proved equivalent, and its stand-in is a
   simulation. The proofs of 5, 15 and 32 hold while scan_en is low, at
   RTL, within their scopes. Why the command's mutant 2 passes the chip

@@ -243,6 +243,25 @@ r39 ran no sign-off of its own. ``.ci/run`` in a fresh clone of commit
 5178381, beside a copy of the lock and with an empty HOME, passed all 8
 steps in 15 min 44 s.
 
+Run r40 cloned commit 1b27a7e, whose stage inputs differ from c31ae3b's
+only in comments of constraints/chip.sdc and constraints/func.sdc, into an
+empty folder on a newly installed machine, beside its own copy of the lock.
+``make final THREADS=8`` took 46 min 27 s and ``make release THREADS=8``
+24 min 43 s. The verdict is r38's, and the record check holds all 28
+figures, which the log prints equal to runs/signoff.csv to their last
+printed digit::
+
+    FAIL  mutants      1 of 2 items passed, 869 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF FAIL gaura_wpmr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed, with the clock check's figures of r38 (core skew
+0.567 ns slow and 0.225 ns fast, insertion 3.163 and 1.356 ns). r38's
+databases were not kept on the new machine, so r40's were not compared
+with them byte for byte. ``.ci/run`` in a fresh clone of the same commit,
+with an empty HOME, passed all 8 steps in 12 min 51 s.
+
 Not run
 -------
 

@@ -49,6 +49,7 @@ r36  04a18ed  release, FAIL        +0.442  0       +0.031   0         0         
 r37  7dbf2ea  GDS, other clone     +0.442  0       +0.031   0         not run       1.04 mm2   r36_release.rst
 r38  b8e1047  release, FAIL        +0.352  0       +0.041   0         0             1.04 mm2   r38_release.rst
 r39  5178381  GDS, other clone     +0.352  0       +0.041   0         not run       1.04 mm2   r38_release.rst
+r40  1b27a7e  release, FAIL        +0.352  0       +0.041   0         0             1.04 mm2   r38_release.rst
 ===  =======  ===================  ======  ======  =======  ========  ============  =========  =======================
 
 In r09 sign-off passed, and the project's clock check then found out_clk at
@@ -121,7 +122,10 @@ gives r36's sign-off figures. r38 is the release run, from an empty folder,
 of the formatter's reset fix (design review I1); it ends as r36, with every
 own check passing, and its WNS is the soft outputs' setup. r39 is a second
 fresh clone built to the GDS, with r38's databases byte for byte; its row
-gives r38's sign-off figures.
+gives r38's sign-off figures. r40 is the release run, from an empty folder
+on a newly installed machine, of a commit whose stage inputs differ from
+r38's only in comments of the constraints; it ends as r38 with the same
+figures.
 
 Until r19, signoff.csv held the figures of run r14, written by
 ``signoff run signoff/gaura_wpmr.toml --record`` in r12's clone on r12's

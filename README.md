@@ -19,7 +19,7 @@ at the east end, the ADC pads on the west and the soft outputs on the east.
 
 ## Status
 
-Release 1.2 is not signed off. Its latest release run, r38, is a fresh
+Release 1.2 is not signed off. Its release run r38 is a fresh
 clone of commit c31ae3b beside a copy of the locked limits, with build/ a
 link to an empty cache folder. It built every stage with `make final
 THREADS=8`, and `make release THREADS=8` judged that layout after the clone
@@ -34,8 +34,10 @@ the command's own run of it passes (see Open). The other 29 checks passed,
 the record among them, and every own check passed: floorplan (with no
 listed miss), scan shift, four-state, clocks with the SRAM table,
 TopMetal2 spacing, current density, the stricter antenna check (0 markers)
-and the survivor proofs. The figures below are r38's, and run r39, a
-second fresh clone of commit 5178381, rebuilt its databases byte for byte.
+and the survivor proofs. The figures below are r38's. Run r39, a
+second fresh clone of commit 5178381, rebuilt its databases byte for byte,
+and release run r40 of commit 1b27a7e, on a newly installed machine, ended
+in the same verdict with the same figures.
 Release 1.1 at commit f2cd68c (run r15) remains the signed-off release. A second open
 item is a listed miss of a unit bench, with a CAP_RESET below the
 specified length, which no port shows (see Open).
@@ -130,9 +132,11 @@ the clock stage, and doc/release_notes.rst what release 1.2 contains and
 what was and was not checked. runs/r27_release.rst, runs/r30_release.rst
 and runs/r31_release.rst give the release runs of commits bfaf666, 8acfe2d
 and 0c771cf, whose layout is r25's. Commits after b8e1047 change only
-documents, records, the reports written from r38 and signoff/pending, none
-of them an input of a flow stage, and run r39 rebuilt r38's layout from
-commit 5178381.
+documents, records, the reports written from r38, signoff/pending, the
+reasons of two crossing waivers and comments in constraints/chip.sdc and
+constraints/func.sdc. Run r39 rebuilt r38's layout from commit 5178381, and
+release run r40 of commit 1b27a7e gave r38's verdict and record figures
+(runs/r38_release.rst).
 
 ## Hand-off
 
